@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $flow_dir/1_synth.v
+link_design ec_engine
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# Standard cells and macros together fill CORE_UTILIZATION of the core,
+# which is 1.5 times as wide as it is high.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
+set core_height [expr {ceil(sqrt($core_area / 1.5) / $row_height) * $row_height}]
+set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
+
+# The die margin is a whole number of sites and rows, so the core origin is on both grids.
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# SRAM ROW
+# Four mirrored pairs along the south edge. In each pair the west bank is
+# mirrored so both pin edges face the channel between them.
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend rams [list [$inst getName] $inst]
+  }
+}
+set rams [lsort -dictionary -index 0 $rams]
+if {[llength $rams] != 8} {
+  error "expected 8 fakeram_256x128 instances, found [llength $rams]"
+}
+
+set ram_master [[lindex $rams 0 1] getMaster]
+set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
+# Macro widths are not a whole number of sites, so offsets are rounded up to the site grid.
+proc on_grid {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+set channel_offset [on_grid [expr {$ram_width + 12.0}] $site_width]
+set pair_width [on_grid [expr {$channel_offset + $ram_width}] $site_width]
+set pair_gap [expr {floor(($core_width - 4 * $pair_width) / 3 / $site_width) * $site_width}]
+if {$pair_gap < 0} {
+  error "core width $core_width um is too small for the SRAM row"
+}
+
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west_x [expr {$margin + $pair * ($pair_width + $pair_gap)}]
+  set east_x [expr {$west_x + $channel_offset}]
+  place_macro -macro_name [lindex $rams [expr {2 * $pair}] 0] -location [list $west_x $margin] -orientation MY
+  place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}] 0] -location [list $east_x $margin] -orientation R0
+}
+set channel [expr {$channel_offset - $ram_width}]
+set ram_top [expr {$margin + $ram_height}]
+
+# THERMAL SENSOR KEEP-OUT
+# 15 x 15 um with no cells and no wiring on M1 to M4.
+set sensor_x [expr {$margin + $core_width / 4}]
+set sensor_y [expr {$margin + $core_height - $core_height / 3}]
+set sensor_box [list \
+  [expr {round(($sensor_x - 7.5) * $dbu)}] [expr {round(($sensor_y - 7.5) * $dbu)}] \
+  [expr {round(($sensor_x + 7.5) * $dbu)}] [expr {round(($sensor_y + 7.5) * $dbu)}]]
+if {[lindex $sensor_box 1] < round(($ram_top + 2) * $dbu)} {
+  error "sensor keep-out at y = $sensor_y um reaches into the SRAM row"
+}
+set sensor_blockage [odb::dbBlockage_create $block {*}$sensor_box]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$sensor_box
+}
+
+# Rows are split at the keep-out, so it gets no taps and no rails.
+lassign $sensor_box sensor_x1 sensor_y1 sensor_x2 sensor_y2
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $sensor_y1 || [$box yMin] >= $sensor_y2} continue
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($sensor_x1 - [$box xMin]) / $pitch}]
+  set east_x [expr {[$box xMin] + (($sensor_x2 - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {([$box xMax] - $east_x) / $pitch}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $pitch
+  odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $pitch
+}
+
+# PINS
+# Each interface holds its buses in bit order with the single-bit control
+# signals in the middle.
+proc interface_pins {block prefixes} {
+  set buses {}
+  set controls {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach prefix $prefixes {
+      if {[string match $prefix $name]} {
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+          lappend buses [list $bus $bit $name]
+        } else {
+          lappend controls $name
+        }
+        break
+      }
+    }
+  }
+  set bits {}
+  foreach entry [lsort -index 0 [lsort -integer -index 1 $buses]] {
+    lappend bits [lindex $entry 2]
+  }
+  set half [expr {[llength $bits] / 2}]
+  return [concat [lrange $bits 0 [expr {$half - 1}]] [lsort $controls] [lrange $bits $half end]]
+}
+
+# Pins alternate between two layers, spread evenly from start to end along the edge.
+proc place_edge {edge names layers start end die_width die_height} {
+  set count [llength $names]
+  set pitch [expr {($end - $start) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$start + ($index + 0.5) * $pitch}]
+    set layer [lindex $layers [expr {$index % 2}]]
+    switch $edge {
+      west  { set location [list 0 $along]; set size {0.2 0.032} }
+      east  { set location [list $die_width $along]; set size {0.2 0.032} }
+      north { set location [list $along $die_height]; set size {0.032 0.2} }
+    }
+    place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size $size
+  }
+  return $pitch
+}
+
+set west_pins [concat [interface_pins $block {host_*}] [interface_pins $block {desc_*}]]
+set east_pins [concat [interface_pins $block {src_*}] [interface_pins $block {par_*}]]
+set north_pins [concat \
+  [interface_pins $block {ring_in_*}] \
+  [interface_pins $block {scan_in*}] \
+  clk rst_n test_mode scan_en ring_rst_n ring_clk \
+  [interface_pins $block {scan_out*}] \
+  [interface_pins $block {ring_out_*}]]
+
+set placed [concat $west_pins $east_pins $north_pins]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} {
+    error "port [$bterm getName] belongs to no edge"
+  }
+}
+
+set side_start [expr {$ram_top + 2}]
+set side_end [expr {$die_height - $margin - 2}]
+set west_pitch [place_edge west $west_pins {M4 M6} $side_start $side_end $die_width $die_height]
+set east_pitch [place_edge east $east_pins {M4 M6} $side_start $side_end $die_width $die_height]
+set north_pitch [place_edge north $north_pins {M5 M7} [expr {$margin + 2}] [expr {$die_width - $margin - 2}] $die_width $die_height]
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+set_routing_layers -signal M1-M7
+
+# REPORTS
+set report [open $report_dir/floorplan.txt w]
+puts $report [format "cell area        %.1f um2" $cell_area]
+puts $report [format "core             %.3f x %.3f um" $core_width $core_height]
+puts $report [format "die              %.3f x %.3f um" $die_width $die_height]
+puts $report [format "utilization      %.3f" [expr {$cell_area / ($core_width * $core_height)}]]
+puts $report [format "sram channel     %.3f um, pair gap %.3f um" $channel $pair_gap]
+puts $report [format "sensor centre    %.3f %.3f um" $sensor_x $sensor_y]
+puts $report [format "pin pitch        west %.3f, east %.3f, north %.3f um" $west_pitch $east_pitch $north_pitch]
+foreach entry $rams {
+  set inst [lindex $entry 1]
+  set box [$inst getBBox]
+  puts $report [format "%-40s %-4s %.3f %.3f" [lindex $entry 0] [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+close $report
+
+write_db $flow_dir/2_floorplan.odb

@@ -1,0 +1,41 @@
+# PHYSICAL DESIGN FLOW
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= build/flow
+DESIGN_TOP ?= ec_engine
+THREADS ?= 4
+ACC_SLOTS ?=
+CLOCK_PERIOD ?= 941
+CORE_UTILIZATION ?= 0.53
+PLACE_DENSITY ?= 0.60
+
+# The file list comes from design.json once it exists.
+RTL_FILES ?= $(shell if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*.sv; fi)
+
+export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILIZATION PLACE_DENSITY
+FLOW_RUN = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
+  openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: synth floorplan pdn place
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	RTL_FILES="$(RTL_FILES)" TOP=$(DESIGN_TOP) \
+	  yosys -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/setup.tcl
+	$(FLOW_RUN) flow/floorplan.tcl -log $(FLOW_DIR)/logs/2_floorplan.log
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl
+	$(FLOW_RUN) flow/pdn.tcl -log $(FLOW_DIR)/logs/3_pdn.log
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_RUN) flow/place.tcl -log $(FLOW_DIR)/logs/4_place.log
