@@ -666,8 +666,12 @@ module ec_engine_tb;
     if (last_hs_cycle < 0 || appear_cycle < 0)
       fail("latency: handshake or parity beat not seen");
     else begin
+      // The SRAM read is not visible at the ports. At k = 4 the slot's last read is sampled at the
+      // fifth edge after the host handshake (host_rx, ingest, bank write flops, SRAM write, second
+      // read cycle of the two lanes), and the output register loads one edge before the beat is
+      // first seen here.
       $display("port to port %0d cycles", appear_cycle - last_hs_cycle);
-      $display("FIGURE parity_latency_cycles %0d", appear_cycle - (last_hs_cycle + 4));
+      $display("FIGURE parity_latency_cycles %0d", (appear_cycle - 1) - (last_hs_cycle + 5));
     end
   endtask
 
