@@ -207,8 +207,10 @@ module ingest (
     if (take && last_beat) begin
       cur_bank <= last_frag ? stripe_base : frag_bank + 3'd1;
     end
-    if (start || take) begin
-      tag_expect <= take && last_beat ? sector_tag + 32'd1 : sector_tag;
+    if (start) begin
+      tag_expect <= head_desc[31:0];
+    end else if (take && last_beat) begin
+      tag_expect <= tag_expect + 32'd1;
     end
     if (take) begin
       crc_q     <= crc_next;
