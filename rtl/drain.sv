@@ -18,6 +18,7 @@ module drain #(
 
   input  logic [ACC_SLOTS-1:0] acc_done,
   input  logic [511:0]         acc_rows,
+  input  logic [15:0]          acc_crc,       // row 0 CRC, zero seed
   output logic                 drain_take,
   output logic [2:0]           drain_entry,
 
@@ -32,39 +33,6 @@ module drain #(
   output logic                 par_tvalid,
   input  logic                 par_tready
 );
-
-  // CRC-16 0x8BB7 over one beat, byte 0 first, each byte MSB first.
-  // The bit-serial form is run once on symbols to give, for every CRC bit,
-  // the set of seed and data bits that it XORs, so each bit becomes a
-  // balanced XOR tree instead of a 128-step chain.
-  localparam logic [15:0] CRC_POLY = 16'h8BB7;
-
-  typedef logic [143:0] crc_terms_t [16];   // {seed, data}
-
-  function automatic crc_terms_t crc_matrix();
-    crc_terms_t  state;
-    logic [143:0] feedback;
-    for (int i = 0; i < 16; i++)
-      state[i] = 144'(1) << (128 + i);
-    for (int n = 0; n < 16; n++) begin
-      for (int i = 7; i >= 0; i--) begin
-        feedback = state[15] ^ (144'(1) << (8*n + i));
-        for (int b = 15; b > 0; b--)
-          state[b] = state[b-1] ^ (CRC_POLY[b] ? feedback : 144'(0));
-        state[0] = feedback;
-      end
-    end
-    return state;
-  endfunction
-
-  localparam crc_terms_t CRC_TERMS = crc_matrix();
-
-  function automatic logic [15:0] crc_beat(input logic [15:0] seed, input logic [127:0] data);
-    logic [15:0] crc;
-    for (int i = 0; i < 16; i++)
-      crc[i] = ^({seed, data} & CRC_TERMS[i]);
-    return crc;
-  endfunction
 
   localparam int IW = $clog2(ACC_SLOTS);
 
@@ -102,6 +70,10 @@ module drain #(
   logic         empty_done;
   logic [1:0]   push_row;
   logic [127:0] push_data;
+  logic [15:0]  seed;
+  logic [15:0]  seed_crc;
+  logic [15:0]  send_crc;
+  logic [15:0]  take_crc;
   logic [15:0]  push_crc;
   logic         predict_fail;
   logic         poison;
@@ -125,9 +97,27 @@ module drain #(
   // sending flop alone and stays clear of the take decision.
   assign push_row   = sending ? row : 2'd0;
   assign push_data  = sending ? slot_rows[1] : acc_rows[127:0];
-  assign push_crc   = crc_beat(slot[4:0] == 5'd0 ? 16'h0000 : row_crc[push_row], push_data);
+  assign seed       = slot[4:0] == 5'd0 ? 16'h0000 : row_crc[push_row];
 
-  assign predict_fail = take && sector_end && ctx_predict[slot_ctx] && push_crc != side_guard[16*{slot_ctx, sector} +: 16];
+  // GUARDS
+  // Row 0 adds the seed's part to the CRC that the accumulator kept, which
+  // keeps the 128-bit CRC off the prediction compare.
+  crc16_t10 u_seed_crc (
+    .crc_in  (seed),
+    .data    (128'd0),
+    .crc_out (seed_crc)
+  );
+
+  crc16_t10 u_send_crc (
+    .crc_in  (seed),
+    .data    (slot_rows[1]),
+    .crc_out (send_crc)
+  );
+
+  assign take_crc = seed_crc ^ acc_crc;
+  assign push_crc = sending ? send_crc : take_crc;
+
+  assign predict_fail = take && sector_end && ctx_predict[slot_ctx] && take_crc != side_guard[16*{slot_ctx, sector} +: 16];
   assign poison       = side_poison[{slot_ctx, sector}] || predict_fail || (sending && slot_mismatch);
 
   always_comb begin
@@ -229,6 +219,8 @@ module drain #(
     end
   end
 
+  // The data registers load whether or not a beat is pushed, since the valid
+  // flops say what they hold. This keeps the push decision off their enables.
   always_ff @(posedge clk) begin
     if (!out_valid || par_tready) begin
       if (skid_valid) begin
@@ -237,14 +229,14 @@ module drain #(
         out_dest  <= skid_dest;
         out_last  <= skid_last;
         out_final <= skid_final;
-      end else if (push) begin
+      end else begin
         out_data  <= push_data;
         out_user  <= push_user;
         out_dest  <= push_row;
         out_last  <= sector_end;
         out_final <= stripe_end;
       end
-    end else if (push) begin
+    end else if (!skid_valid) begin
       skid_data  <= push_data;
       skid_user  <= push_user;
       skid_dest  <= push_row;

@@ -240,9 +240,20 @@ module ec_engine #(
   logic [1:0]           prod_last;
   logic [1023:0]        prod_rows;
   logic                 drain_take;
+  logic                 acc_free;
   logic [2:0]           drain_entry;
   logic [511:0]         acc_rows;
+  logic [15:0]          acc_crc;
   logic [ACC_SLOTS-1:0] acc_done;
+
+  // The scheduler sees an entry free one cycle after the drain takes it, which
+  // keeps the drain's take decision off the scheduler's slot count.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      acc_free <= 1'b0;
+    else
+      acc_free <= drain_take;
+  end
 
   stripe_buffer u_stripe_buffer (
     .clk       (clk),
@@ -269,7 +280,7 @@ module ec_engine #(
     .ctx_m        (ctx_m),
     .ctx_slots    (ctx_slots),
     .ctx_release  (ctx_release),
-    .acc_free     (drain_take),
+    .acc_free     (acc_free),
     .rd_valid     (rd_valid),
     .rd_bank      (rd_bank),
     .rd_addr      (rd_addr),
@@ -315,6 +326,7 @@ module ec_engine #(
     .drain_take   (drain_take),
     .drain_entry  (drain_entry),
     .drain_rows   (acc_rows),
+    .drain_crc    (acc_crc),
     .done         (acc_done)
   );
 
@@ -333,6 +345,7 @@ module ec_engine #(
     .side_guard     (side_guard),
     .acc_done       (acc_done),
     .acc_rows       (acc_rows),
+    .acc_crc        (acc_crc),
     .drain_take     (drain_take),
     .drain_entry    (drain_entry),
     .ctx_release    (ctx_release),

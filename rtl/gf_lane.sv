@@ -22,9 +22,8 @@ module gf_lane (
 
   logic       read_valid;
   logic [2:0] read_entry;
-  logic [2:0] read_frag;
-  logic       read_ctx;
   logic       read_last;
+  logic [7:0] read_coef [4];         // C[r] for this beat's fragment
 
   logic         beat_valid;
   logic [2:0]   beat_entry;
@@ -46,7 +45,8 @@ module gf_lane (
   end
 
   // TAG DURING SRAM READ
-  // The coefficient column is worked out here, off the scheduler's issue path.
+  // The coefficient column is selected while the SRAM reads, so the next stage
+  // only forms the shifted multiples.
   always_ff @(posedge clk) begin
     if (!rst_n)
       read_valid <= 1'b0;
@@ -55,10 +55,14 @@ module gf_lane (
   end
 
   always_ff @(posedge clk) begin
+    logic [1:0] profile;
+    logic [2:0] frag;
     read_entry <= tag_entry;
-    read_frag  <= tag_bank - ctx_base[3*tag_ctx +: 3];
-    read_ctx   <= tag_ctx;
     read_last  <= tag_last;
+    profile = ctx_profile[2*tag_ctx +: 2];
+    frag    = tag_bank - ctx_base[3*tag_ctx +: 3];
+    for (int r = 0; r < 4; r++)
+      read_coef[r] <= coef_table[profile][r][frag];
   end
 
   // LANE INPUT AND COEFFICIENT MULTIPLES
@@ -70,15 +74,13 @@ module gf_lane (
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] profile;
     logic [7:0] coef;
     if (read_valid) begin
       beat_entry <= read_entry;
       beat_last  <= read_last;
       beat_data  <= beat;
-      profile = ctx_profile[2*read_ctx +: 2];
       for (int r = 0; r < 4; r++) begin
-        coef = coef_table[profile][r][read_frag];
+        coef = read_coef[r];
         for (int i = 0; i < 8; i++) begin
           multiple[r][i] <= coef;
           coef = times_x(coef);

@@ -297,8 +297,7 @@ module ingest (
   logic        check_valid;
   logic        check_ctx;
   logic [1:0]  check_csec;
-  logic [2:0]  check_frag;
-  logic [1:0]  check_profile;
+  logic [7:0]  check_coef [4];
   logic [15:0] check_guard;
   logic [15:0] check_apptag;
   logic [31:0] check_tag;
@@ -321,8 +320,9 @@ module ingest (
     if (take && last_beat) begin
       check_ctx        <= stripe_ctx;
       check_csec       <= csec;
-      check_frag       <= frag;
-      check_profile    <= stripe_profile;
+      for (int r = 0; r < 4; r++) begin
+        check_coef[r]  <= prof_coef[{stripe_profile, r[1:0], frag, 3'd0} +: 8];
+      end
       check_guard      <= beat_user[63:48];
       check_apptag     <= beat_user[47:32];
       check_tag        <= beat_user[31:0];
@@ -353,9 +353,7 @@ module ingest (
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      logic [7:0] coef;
-      coef           = prof_coef[{check_profile, r[1:0], check_frag, 3'd0} +: 8];
-      apptag_code[r] = {gf_mul(coef, check_apptag[15:8]), gf_mul(coef, check_apptag[7:0])};
+      apptag_code[r] = {gf_mul(check_coef[r], check_apptag[15:8]), gf_mul(check_coef[r], check_apptag[7:0])};
     end
   end
 
