@@ -3,6 +3,15 @@ ec_engine plan
 
 ``ec_engine`` checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8). Rebuilds run decode matrices through the same path. It is one flat hard macro on ASAP7 with eight ``fakeram_256x128`` SRAMs, and it is timed flat, since there is no hierarchy of hardened blocks. What is seen at the ports and registers is given in the interface specification. This note gives the structure behind it.
 
+Data layout
+-----------
+
+A stripe is k source fragments (k from 1 to 8, with the sustained rate required for 4 to 8) and m parity fragments (0 to 4). Each fragment gives one 2 KiB chunk to the stripe, four sectors of 32 beats, and each fragment of a stripe has a bank of its own.
+
+The host sends the 4k sectors of a stripe interleaved across the fragments. Host sector s goes to fragment ``s mod k`` as chunk sector ``s div k``, so the ingest write moves to the next bank after every sector. We chose this order over chunk by chunk because a chunk-by-chunk order keeps one bank busy with ingest writes for 128 cycles in a row. No slot can read that bank meanwhile, and no accumulator depth hides that (see Throughput).
+
+The descriptor, the sector and tuple format and the profiles are defined in the interface specification, sections Stripes and descriptors, Sector format and checks, and Profiles. They are not repeated here.
+
 Units and pipeline
 ------------------
 
@@ -48,7 +57,7 @@ Slot j of a stripe is eligible once beat j of every input fragment has been writ
 Parity path
 ~~~~~~~~~~~
 
-Edges are counted from the one at which the SRAM samples a slot's last read.
+Edge 0 loads the read of a slot's last input beat into the SRAM input flops, and the SRAM samples it at edge 1.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +79,7 @@ Edges are counted from the one at which the SRAM samples a slot's last read.
    * - 6 to 8
      - rows 1 to 3 into the output register, each with its guard on the sector's last beat
 
-Row 3 at m = 4 is in the output register seven cycles after the SRAM read, one inside the limit.
+Row 3 at m = 4 is loaded at edge 8, seven cycles after the SRAM samples the read and one inside the limit (see Parity latency).
 
 Unit interfaces
 ---------------
@@ -120,8 +129,130 @@ The datapath to ``regs``: ``prof_busy[p]`` (combinational: profile of a valid co
 
 ``bridge_core`` to ``regs``: ``bus_req`` (pulse), ``bus_write``, ``bus_addr`` (16), ``bus_wdata`` (32); ``regs`` answers in the next cycle with ``bus_ack`` (pulse), ``bus_rdata`` (32) and ``bus_status`` (2).
 
+Throughput
+----------
+
+A stripe is encoded while the next one is ingested, which is why each bank holds two chunks. The ingest writes one bank on every cycle of a sector, and we call those 32 cycles a window. A stripe arrives in 4k windows at one beat a cycle, and the engine must finish the 128 slots of the previous stripe in that time, whatever its k.
+
+A slot needs one read from each of its stripe's k banks, and no read goes to the bank that the ingest writes that cycle. A slot that finishes inside a window must therefore have read the written bank before the window began, and it holds an accumulator entry from then on. At most ``ACC_SLOTS`` slots can do so, which bounds the rate to ``ACC_SLOTS`` slots a window wherever the written bank belongs to both stripes. The two stripes use 2k of the eight banks, so 2k - 8 banks are common to both. Each is written for four windows, which gives 4(2k - 8) common windows.
+
+In the other windows the drain is the limit, because each slot sends m beats on the one ``par_`` stream, which gives 32/m slots a window. The two lanes read two banks a cycle, which would allow 64/k slots a window. That is at least 8 for every k up to 8, so at m = 4 the drain bound of 8 is the tighter one.
+
+The table gives the slots that can finish during one stripe's ingest at m = 4, the worst case, against the 128 that the previous stripe needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - common windows
+     - other windows
+     - ``ACC_SLOTS`` = 4
+     - 5
+     - 6
+   * - 4
+     - 0
+     - 16
+     - 128
+     - 128
+     - 128
+   * - 5
+     - 8
+     - 12
+     - 128
+     - 136
+     - 144
+   * - 6
+     - 16
+     - 8
+     - 128
+     - 144
+     - 160
+   * - 7
+     - 24
+     - 4
+     - 128
+     - 152
+     - 176
+   * - 8
+     - 32
+     - 0
+     - 128
+     - 160
+     - 192
+
+At k = 4 and m = 4 the parity stream carries as many beats as the host stream, so ``par_`` is busy on every cycle whatever the slot count. Four slots give exactly 128 at every k, which meets the rate with no cycle to spare. The host needs 128k cycles for a stripe (1,024 at k = 8), and the limit of 1,100 x k / 8 cycles leaves 76 cycles in 1,100, about 7%, for the scheduler's losses. The scheduler must therefore read first the bank whose window comes next, and it must never let two lanes wait on one bank. The drain must take the next finished slot in the cycle after row m - 1 of the previous slot leaves, across stripe boundaries too.
+
+Sizing ``ACC_SLOTS``
+~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis runs at 4, the planned value. ``ACC_SLOTS`` is then set to the value from 4 to 6 whose logic cell count comes nearest the requirements' estimate of 50,000 cells, and it is raised only if a throughput run fails at that value. Values of 2 and 3 cannot meet the rate at k = 8, where all 32 windows are common and give only 64 or 96 slots.
+
+The first synthesis at ``ACC_SLOTS = 4`` gave 64,020 logic cells, buffers and inverters aside (run trial-1). That is above 50,000 already, so ``ACC_SLOTS`` stays at 4. No throughput run fails at 4.
+
+Measured rate
+~~~~~~~~~~~~~
+
+The figure ``stripe_cycles`` is the mean number of cycles between the last parity beats of consecutive stripes, over the workload's stripes after the first two (six intervals, stripes 1 to 7), at k = 8 and m = 4 with no back-pressure. The rate runs take the same mean over their own stripes after the first two and hold it to the mean of 1,100 x k / 8 over those stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles a stripe
+     - limit
+     - source
+   * - ``workload``, k = 8 (``stripe_cycles``)
+     - 1005.3
+     - 1,100
+     - bench-1
+   * - ``rates``, k = 7
+     - 892.0
+     - 962.5
+     - bench-1
+   * - ``rates``, mixed k
+     - 788.9
+     - 842.2
+     - bench-1
+   * - ``rates``, k = 4 to 6
+     - passed, figures not recorded
+     - 550 to 825
+     - bench-1
+
+Note that 1005.3 is below the 1,024 cycles in which the host can send a stripe at k = 8. From the last host beat of stripe 1 to that of stripe 7 there are at least 6 x 1,024 = 6,144 cycles, and the six intervals add up to about 6,032. The last parity beat of stripe 1, which is encoded under the ingest of stripe 2, therefore trails its last host beat by at least 112 cycles more than that of stripe 7, which is encoded under no ingest. The mean runs below the steady interval, which is at least 1,024 cycles and has not been measured on its own. The rate runs share this end effect (k = 7 gives 892.0 against 896 host cycles).
+
+Parity latency
+--------------
+
+The figure ``parity_latency_cycles`` counts ``clk`` edges from the one at which the SRAM samples the read of a slot's last input beat (edge 1 in the parity path table) to the one that loads row m - 1 of that slot into the ``par_`` output register. The interface specification limits it to 8 cycles with nothing else in flight, and the pipeline gives 7 at m = 4.
+
+The latency run measures it on one stripe at k = 4 and m = 4 with ``par_tready`` held high. The testbench holds back the stripe's last host beat, checks that no output that depends on it has left, and then sends it, so exactly one slot is in flight. The run gave 7 (run bench-1).
+
+The testbench drives and watches only the ports, so it cannot see the SRAM read. It counts from the host handshake of the last beat and subtracts a fixed front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). It takes the loading edge as the one before the beat is first seen at the port. The front depth was measured once, with a probe of the bank read requests bound into a scratch copy of the testbench that is not kept in the repository. The probe showed the handshake at edge 1833, the SRAM sample at edge 1838 and row 3 loaded at edge 1845 (run bench-1). The first figure of 9 in that run came from an assumed depth of four edges and from counting the edge at which the beat is first seen.
+
+The figure is only as good as that constant. A change in ``host_rx``, ``ingest``, ``stripe_buffer`` or ``scheduler`` that moves the last read will change the true latency but not the printed figure, and the probe must be repeated after any such change.
+
 Clocks, resets and test
 -----------------------
+
+``clk`` has one tree for the flops, the clock gates and the SRAM clock pins. ``ring_clk`` drives only ``ring_node`` and the ring half of the register bridge, in the north-east corner. The two clocks are asynchronous in every mode. The rule for the SRAM clock pins is given under Timing budgets.
+
+Each domain's ``reset_sync`` has three flops and gives two synchronous resets: ``rst_port_n`` from the second stage for the valid and ready flops of the ports, and ``rst_logic_n`` from the third for everything else. With ``test_mode`` high both follow the reset pin. The ASAP7 scan flops have no asynchronous reset, so all logic resets synchronously.
+
+The register bridge is a four-phase request and acknowledge between ``ring_node`` and ``bridge_core``, with two-flop synchronizers on each level. Address and write data are held from the request until the acknowledge is seen, and the read data register in ``bridge_core`` is not reset. The core reset state reaches the ring side as a level that ``bridge_core`` raises in reset and holds until the ring side returns a seen level, so a core reset shorter than the synchronizer delay is still seen. While that level is high the ring side answers RESET at once and drops its request. After a core reset the core side accepts a request only after it has seen the request low, so a held request is never executed twice.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+The interface specification, section Resets, gives what each reset alone does at the ports and registers. This is how the units get there.
+
+A core reset alone (``rst_n`` low, ``ring_rst_n`` high) clears the queue, both stripe contexts, the port buffers and the ``src_tx`` and ``drain`` pipelines, and everything in them is lost. ``regs`` clears the counters, the profile valid bits and the written flags, and keeps the profile words. ``bridge_core`` raises its reset level, and ``ring_node`` then answers every request for this node with RESET at once. A request that was pending also gets RESET, unless the core had already answered it. Requests for other nodes and responses pass through as usual. After the release ``bridge_core`` waits for the request to fall before it takes a new one. Firmware must write every word of a profile again and commit it before a stripe can use it.
+
+A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) clears ``ring_node`` and the ring half of the bridge. ``ring_in_ready`` and ``ring_out_valid`` stay low, so the upstream node holds its flits, and only the flits already in the node and a pending bridge request are lost. If ``bridge_core`` had already taken that request, it completes the access, so a write may have taken effect, and then waits for the request to fall. ``ring_node`` raises no new request until the old acknowledge has fallen. The core runs on, and the stripes, profiles and counters are untouched.
+
+Test
+~~~~
+
+Each mode has its own constraint file, which fixes ``test_mode`` and ``scan_en`` by case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +274,207 @@ Clocks, resets and test
      - 0
      - both 10 ns
 
-Each domain's ``reset_sync`` has three flops and gives two synchronous resets: ``rst_port_n`` from the second stage for the valid and ready flops of the ports, and ``rst_logic_n`` from the third for everything else. With ``test_mode`` high both follow the reset pin. The ASAP7 scan flops have no asynchronous reset, so all logic resets synchronously.
+The design is full scan with eight chains.
 
-The register bridge is a four-phase request and acknowledge between ``ring_node`` and ``bridge_core``, with two-flop synchronizers on each level. Address and write data are held from the request until the acknowledge is seen, and the read data register in ``bridge_core`` is not reset. The core reset state reaches the ring side as a level that ``bridge_core`` raises in reset and holds until the ring side returns a seen level, so a core reset shorter than the synchronizer delay is still seen. While that level is high the ring side answers RESET at once and drops its request. After a core reset the core side accepts a request only after it has seen the request low, so a held request is never executed twice.
+- Chains 0 to 6 hold the core flops, balanced in length, and chain 7 holds the ring flops, so no chain crosses a clock domain.
+- No chain ends on the first stage of a synchronizer (the first flop of ``reset_sync`` or ``sync_2ff``).
+- Synthesis maps every flop to ``DFFHQN``, and the scan swap replaces each with the ``SDFH`` of the same drive and threshold voltage. The ASAP7 ``SDFH`` has only an inverting output, like ``DFFHQN``, so the swap keeps every net. ``DFFHQx4`` is not used because it has no scan twin.
+- The chains are stitched by location after global placement.
+- Every ``clock_gate`` takes ``scan_en`` as its test enable, so the gated flops shift.
+- ``test_mode`` bypasses both reset synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic.
+
+Scan is not in the flow yet. Run trial-1 placed the design without scan flops, and the RTL ties ``scan_out`` low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle whose core is 1.5 times as wide, east to west, as it is high, and standard cells and macros together fill 53% of the core. The floorplan script derives the outline from the synthesized netlist on every run. At RTL freeze the outline of that netlist is fixed and joins the locked limits.
+
+The script sums the footprints of all instances and divides by 0.53. It takes the core height as the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width as 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side. For run trial-1 this gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells (footprint equals Liberty area)
+     - 9,400 um2
+   * - SRAM, eight footprints of 16.72 um by 84.0 um
+     - 11,236 um2
+   * - cells and macros by footprint
+     - 20,635 um2
+   * - core area at 53%
+     - 38,935 um2
+   * - core, 597 rows
+     - 241.8 um by 161.2 um
+   * - utilization
+     - 0.529
+   * - die
+     - 246.1 um by 165.5 um
+
+The synthesis report's 20,407 um2 counts each SRAM at its Liberty area of 1,375.9 um2 rather than its footprint of 1,404.5 um2, so the floorplan works from 20,635 um2 (20,407 um2 would give a core of 240.6 um by 160.4 um). The 1.5 to 1 ratio holds for the core, and with its margin the die is 1.49 to 1.
+
+- The SRAM row lies along the south edge, flush with the core boundary, from bank 0 in the west to bank 7 in the east. It takes the south 84 um of the core's 161.2 um.
+- The banks form four mirrored pairs. The west bank of each pair is mirrored (``MY``), so the pin edges of both banks face a channel of 12.0 um between them. The pairs are 19.98 um apart at the trial-1 outline. The macros obstruct M1 to M4 only, so the bank read and write buses cross the row on M5 to M7 and drop to the M4 pins in the channels.
+- The thermal sensor keep-out is 15 um by 15 um, centred W/4 from the west edge and H/3 from the north edge of the core, at (62.6, 109.6) um from the die's south-west corner for trial-1. It carries a hard placement blockage and a routing obstruction on M1 to M4. The rows are cut around it, so it gets no tap cells and no rails. The script stops if the keep-out comes within 2 um of the SRAM row.
+- The multiply lanes and the accumulator file form one cluster around the keep-out, north of the west half of the SRAM row. The drain lies east of the cluster, with the ``par_`` output registers against the east edge.
+- ``host_rx`` and ``ingest`` hold the west strip beside the host pins. The ingest write bus runs east along the top of the SRAM row, and the forward pipeline to ``src_`` runs along the north band.
+- ``ring_node`` and ``regs`` sit in the north-east, under the ring pins.
+
+The unit placement is an intent. The flow sets no region or guide for it and leaves it to timing-driven placement from the pin sides and the SRAM row. The trial-1 placement has not been checked against it yet.
+
+The script places the pins from the port list by interface. ``host_`` and ``desc_`` go on the west edge, ``src_`` and ``par_`` on the east edge, and the ring, clock, reset and test ports on the north edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. The side pins are spread over the part of the edge above the SRAM row. The script stops if a port belongs to no edge. Layers and pitches are given in the integration notes.
+
+Power grid
+----------
+
+The block has one supply domain (``VDD``, ``VSS``). Signals route on M1 to M7, and M8 and M9 carry the top grid, whose straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+   * - M5
+     - core straps, also onto the SRAM M4 supply pins
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - core straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - straps
+     - 0.544
+     - 0.128
+     - 10.8
+     - 2.0
+   * - M8, M9
+     - top grid, block supply pins
+     - 1.6
+     - 0.4
+     - 21.6
+     - 4.0
+
+Vias join M1 to M2, M2 to M5, and each layer from M5 up to the next. The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 um and 0.114 um, wider than the tool's default, because the default arrays break the V6 spacing rule and the M8 to M9 rules in the GDS. Each SRAM has a 2 um halo, and the M5 straps that cross it connect to its M4 supply pins.
+
+The static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload run's activity. This is the block's own share, and the chip's drop comes on top. It has not been measured, because there is no routed database yet.
+
+Timing budgets
+--------------
+
+``ec_engine`` is one flat level with no hardened sub-blocks, so there is no hierarchy to time flat. Sign-off times that one level with extracted parasitics, in every mode at the slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS, 0.63 V, 100 C
+   * - core register to register
+     - 941 ps less 30 ps setup uncertainty and the 5% derate
+   * - input port to first flop
+     - 941 - 470 - 30 = 441 ps
+   * - output flop to port
+     - 941 - 420 - 30 = 491 ps
+   * - SRAM read to lane input
+     - about 240 ps in the SRAM (218 ps typical with its 10% derate), leaving about 600 ps for the bank selection and wire after derate and setup
+   * - ring ports
+     - 5.0 - 2.0 - 0.15 = 2.85 ns
+   * - clock crossings
+     - one core period, by ``set_max_delay -ignore_clock_latency``, with no hold check
+
+Port budgets count from the mean clock arrival at the block's registers. The resets and ``test_mode`` are bounded to one core period like the crossings, because they are asynchronous or static.
+
+Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops and clock buffers are LVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
+
+The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
+
+Run trial-1 placed the design at a setup WNS of -77.1 ps and a TNS of -23,902 ps at SS, before scan, clock tree and the re-read of the constraints. Hold has not been run.
+
+Verification
+------------
+
+The testbench drives and watches only the ports. It checks every output beat, every ring response and the error counters against case files made by the reference model, and it fails a run on any mismatch, a stalled output that changes, or an idle time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - checks
+   * - ``workload``
+     - ``workload``
+     - eight encode stripes at k = 8 and m = 4, one with reference tags across the 32-bit wrap, and prints ``stripe_cycles``
+   * - ``latency``
+     - ``latency``
+     - one stripe at k = 4 and m = 4 with its last host beat held back, no early output, and prints ``parity_latency_cycles``
+   * - ``rates``
+     - ``rate_k4`` to ``rate_k7``, ``mixed``
+     - six stripes at each k from 4 to 7 and ten of mixed k (4, 5, 7, 8), all at m = 4, each against 1,100 x k / 8 cycles a stripe
+   * - ``rebuild``
+     - ``rebuild_single``, ``rebuild_double``
+     - single erasure from row 0 at k = 6 with prediction, a planted reference tag error and a stale guard, then a double erasure with a general decode matrix and no prediction
+   * - ``errors``
+     - ``errors``
+     - guard, reference tag, early and missing ``host_tlast`` errors at k = 4 and m = 2, with the inverted guards and poisoned parity that follow
+   * - ``backpressure``, seeds 1 and 3
+     - ``rate_k6``
+     - random gaps in host and descriptor valid and in ``src_tready`` and ``par_tready``
+   * - ``backpressure_errors``, seed 2
+     - ``errors``
+     - the error case under the same gaps
+   * - ``core_reset``
+     - ``rate_k4``, ``latency``
+     - reset in mid-traffic with a ring read during it (RESET) and a restart, a reset swept across a counter read in ten steps, and a profile written across a reset whose commit returns ERROR
+   * - ``ring_reset``
+     - ``workload``
+     - ring reset with flits in the node while stripes run, only flits taken before the release lost, a read taken at the first chance after the release, and the stripes complete
+   * - ``ring_access``
+     - ``reload``
+     - BUSY on a write to a running profile, reload of a profile that a queued descriptor waits for, register map statuses, and forwarding of requests and responses
+
+Each case is a folder ``tests/cases/<case>/`` of hex files, one value a line, which the testbench reads with ``$readmemh``. The reference model's case generator writes them (``make cases``), and they are committed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - contents
+   * - ``sizes.hex``
+     - 32 bits
+     - line counts of ``ring``, ``desc``, ``host``, ``src``, ``par`` and ``ring2``
+   * - ``ring.hex``
+     - 48 bits
+     - register writes before traffic, address (16) above data (32)
+   * - ``ring2.hex``
+     - 48 bits
+     - register writes sent during traffic (the profile reload)
+   * - ``desc.hex``
+     - 64 bits
+     - descriptors in order
+   * - ``host.hex``
+     - 193 bits
+     - host beats, ``tlast`` above ``tuser`` above ``tdata``
+   * - ``src.hex``, ``par.hex``
+     - 196 bits
+     - expected output beats, ``tdest`` (3) above ``tlast``, ``tuser`` and ``tdata``
+   * - ``counts.hex``
+     - 32 bits
+     - expected ``GUARD_ERRORS``, ``REFTAG_ERRORS``, ``FRAME_ERRORS``, ``PREDICT_ERRORS`` and ``STRIPES_DONE`` at the end
+
+Sign-off judges the two figures against their limits and repeats the runs for coverage and mutants. A mutant inverts or sticks one bit of an operator, condition, constant or register, or drops a reset, and the runs must catch 26 of 30 drawn over all modules and 14 of 20 more drawn in control logic. The mutant check passed in run bench-1, and its survivors are listed there as open test weaknesses. Coverage asks for 90% of the lines and branches over all runs together. It joins at RTL freeze and has not been run.

@@ -1,0 +1,124 @@
+ec_engine integration notes
+===========================
+
+``ec_engine`` is a flat hard macro on ASAP7 that checks host writes carrying T10 protection information and computes their Reed-Solomon parity. The controller holds four copies, one for each host port group. Each copy has its own ports, including its clock and reset pins, and each holds one node of the register ring. A ring master reaches a copy by the hop count of its requests, so the order of the copies on the ring sets their addresses. The ports and registers are given in the interface specification, and the structure behind them in the plan.
+
+Outline
+-------
+
+The macro is a rectangle of 246.1 um by 165.5 um. This is the trial-1 core of 241.8 um by 161.2 um with the floorplan's margin of 2.16 um on every side. The floorplan script recomputes the outline from the netlist on every run, so the size will move until RTL freeze fixes it. The eight SRAMs form a row along the south edge, 84 um high.
+
+Pins
+----
+
+Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins lie only above the SRAM row, from 88.2 um to 161.4 um above the south edge. North pins run from 4.2 um to 242.0 um east of the west edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. Spans and pitches are those of the trial-1 outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces, in order
+     - layers
+     - pins
+     - pitch (um)
+   * - west, south to north
+     - ``host_``, ``desc_``
+     - M4 and M6 alternating
+     - 261
+     - 0.280
+   * - east, south to north
+     - ``src_``, ``par_``
+     - M4 and M6 alternating
+     - 395
+     - 0.185
+   * - north, west to east
+     - ``ring_in_``, ``scan_in``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``scan_out``, ``ring_out_``
+     - M5 and M7 alternating
+     - 154
+     - 1.544
+
+Side pins are 0.2 um by 0.032 um and north pins 0.032 um by 0.2 um, on the die edge. The macro routes its signals on M1 to M7.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9. Each strap is 1.6 um wide, a ``VDD`` and ``VSS`` pair is 0.4 um apart, and the pairs repeat at a pitch of 21.6 um with an offset of 4.0 um. The chip grid must land on these straps at the same pitch.
+
+The macro's static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW. That is the block's own share, and the chip's grid drop adds to it. The drop has not been measured, because the flow does not route yet.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other. In the ``shift`` and ``capture`` modes both run at 10 ns. Chains 0 to 6 and all core ports belong to ``clk``, and chain 7 and the ring ports to ``ring_clk``.
+
+Each budget is the delay outside the macro. It counts from the mean clock arrival at the macro's own registers, so the chip must balance its clock tree to that point, behind the macro's insertion delay. That delay is not known, because the flow has no clock tree yet. The minimum delay outside is 0 ps on every port, so the macro is timed for hold with no delay outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - in ``func``, inputs and outputs
+     - in ``shift`` and ``capture``
+   * - ``host_``, ``desc_``
+     - ``clk``
+     - 470 ps
+     - 5.0 ns
+   * - ``src_``, ``par_``
+     - ``clk``
+     - 420 ps
+     - 5.0 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 470 ps
+     - 5.0 ns
+   * - ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 2.0 ns
+     - 5.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 2.5 ns
+     - 5.0 ns
+
+Every output, each ready included, is driven from a flop.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and asynchronous, and each is synchronized inside the macro by three flops, so either may be asserted and released at any time and either may be used alone. The constraints bound each pin to its first synchronizer stage by one core period with no hold check. What each reset does at the ports is given in the interface specification, section Resets.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are both 0 in operation. ``test_mode`` is static in every mode and is bounded like a reset. With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. The modes and the scan chains are given in the plan, section Test. The chains are not stitched yet, and until they are, the RTL ties ``scan_out`` low and the chain lengths are not known.
+
+Thermal sensor keep-out
+-----------------------
+
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. At the trial-1 outline it is centred at (62.6, 109.6) um from the macro's south-west corner and spans 55.1 um to 70.1 um east and 102.1 um to 117.1 um north. The macro places no cells there and has no wiring on M1 to M4. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out. The box moves with the outline until RTL freeze.
+
+Hand-off views
+--------------
+
+The flow runs from synthesis to placement today, and most of the views are not produced yet. The latest layout is the placement database of run trial-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - state
+   * - GDS
+     - not produced, because the flow stops at placement
+   * - LEF abstract
+     - not produced, because the flow has no abstract step yet
+   * - Liberty timing model
+     - not produced
+   * - netlist
+     - only the synthesized netlist, before scan and placement (``make synth``)
+   * - SPEF
+     - not produced, because the flow does not route yet
+   * - SDC by mode
+     - available: ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``, each reading the common ``engine.sdc``
+
+The SDC files are for the macro's own runs. ``func.sdc`` takes its port budgets from the procedure ``at_mean_arrival`` of the installed sign-off command, so a chip flow that reads it needs that installation. Build outputs are not kept in the repository, and ``make`` rebuilds them from a checkout.
