@@ -12,9 +12,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROLS
 # Each mode file fixes test_mode and scan_en, which selects the reset bypass
-# and the scan path that this mode times.
-set_case_analysis $test_mode_value [get_ports test_mode]
-set_case_analysis $scan_en_value [get_ports scan_en]
+# and the scan path that this mode times. The flow's own file leaves both free,
+# so that placement and repair see the scan paths too.
+if {![info exists scan_controls] || $scan_controls ne "free"} {
+  set_case_analysis $test_mode_value [get_ports test_mode]
+  set_case_analysis $scan_en_value [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -43,11 +46,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound the wire to one core period and drop the hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-
-# test_mode is static in every mode. Bound it like a reset so that a change
-# of mode settles within one core period, with no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
-set_false_path -hold -from [get_ports test_mode]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

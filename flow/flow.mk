@@ -39,3 +39,4 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
 	$(FLOW_RUN) flow/place.tcl -log $(FLOW_DIR)/logs/4_place.log
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/4_place.log || { rm -f $@; exit 1; }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $flow_dir/3_pdn.odb
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal M1-M7
@@ -18,6 +18,44 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+
+# FLOW CHECKS
+# The reset pins are bounded by set_max_delay alone and have no input delay,
+# so check_setup lists them and the first stages of their synchronizers.
+# Anything else that it lists stops the flow.
+set setup_report $report_dir/place_check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks > $setup_report
+set expected {rst_n ring_rst_n u_core_reset.stage_1*/D u_ring_reset.stage_1*/D}
+set unexpected {}
+set handle [open $setup_report]
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  set known 0
+  foreach pattern $expected {
+    if {[string match $pattern $name]} { set known 1 }
+  }
+  if {!$known} { lappend unexpected $name }
+}
+close $handle
+if {[llength $unexpected] > 0} {
+  error "check_setup lists [llength $unexpected] unexpected items, first: [lrange $unexpected 0 9]"
+}
+
+# Every supply pin, new buffers included, is on VDD or VSS.
+set unpowered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered > 0} {
+  error "$unpowered supply pins are on no net"
+}
 
 # REPORTS
 estimate_parasitics -placement
