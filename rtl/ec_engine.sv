@@ -228,7 +228,8 @@ module ec_engine #(
   // PARITY PATH
   logic [1:0]           rd_valid;
   logic [5:0]           rd_bank;
-  logic [15:0]          rd_addr;
+  logic [7:0]           rd_mask;
+  logic [63:0]          rd_addr;
   logic [255:0]         lane_data;
   logic [1:0]           tag_valid;
   logic [5:0]           tag_entry;
@@ -262,8 +263,8 @@ module ec_engine #(
     .wr_bank   (wr_bank),
     .wr_addr   (wr_addr),
     .wr_data   (wr_data),
-    .rd_valid  (rd_valid),
     .rd_bank   (rd_bank),
+    .rd_mask   (rd_mask),
     .rd_addr   (rd_addr),
     .lane_data (lane_data)
   );
@@ -283,6 +284,7 @@ module ec_engine #(
     .acc_free     (acc_free),
     .rd_valid     (rd_valid),
     .rd_bank      (rd_bank),
+    .rd_mask      (rd_mask),
     .rd_addr      (rd_addr),
     .tag_valid    (tag_valid),
     .tag_entry    (tag_entry),

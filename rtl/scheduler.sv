@@ -20,7 +20,8 @@ module scheduler #(
 
   output logic [1:0]  rd_valid,
   output logic [5:0]  rd_bank,        // lane l at [3l+:3]
-  output logic [15:0] rd_addr,        // lane l at [8l+:8]
+  output logic [7:0]  rd_mask,        // banks read this cycle
+  output logic [63:0] rd_addr,        // bank b at [8b+:8]
 
   output logic [1:0]  tag_valid,
   output logic [5:0]  tag_entry,
@@ -100,6 +101,18 @@ module scheduler #(
     end
   end
 
+  function automatic logic one_set(input logic [7:0] bits);
+    logic seen;
+    logic twice;
+    seen  = 1'b0;
+    twice = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      twice = twice || (seen && bits[i]);
+      seen  = seen || bits[i];
+    end
+    return seen && !twice;
+  endfunction
+
   // TWO BEST BANKS
   // Keys differ between banks, so the best and second best are distinct banks.
   logic [7:0] beats [8];
@@ -111,11 +124,24 @@ module scheduler #(
       for (int c = 0; c < 8; c++)
         beats[b][c] = (b == c) || (present[b] && (!present[c] || bank_key[b] < bank_key[c]));
 
+    // The second best is beaten by exactly one bank, which keeps it off the
+    // best bank's decision.
     for (int b = 0; b < 8; b++) begin
       pick0[b] = present[b] && &beats[b];
+      pick1[b] = present[b] && one_set(~beats[b]);
     end
+  end
+
+  // BANK REQUESTS
+  // Each bank's entry and address follow from its age alone, so they are
+  // ready while the picks are compared, and a pick only gates them.
+  logic [2:0] bank_entry [8];
+
+  always_comb begin
+    rd_mask = pick0 | pick1;
     for (int b = 0; b < 8; b++) begin
-      pick1[b] = present[b] && !pick0[b] && &(beats[b] | pick0);
+      bank_entry[b]     = entry_add(head, bank_age[b]);
+      rd_addr[8*b +: 8] = {entry_ctx[IW'(bank_entry[b])], entry_slot[IW'(bank_entry[b])]};
     end
   end
 
@@ -133,11 +159,10 @@ module scheduler #(
       for (int b = 0; b < 8; b++)
         if (lane_pick[l][b])
           lane_bank[l] = 3'(b);
-      lane_entry[l] = entry_add(head, bank_age[lane_bank[l]]);
-      lane_ctx[l]   = entry_ctx[IW'(lane_entry[l])];
-      rd_valid[l]            = |lane_pick[l];
-      rd_bank[3*l +: 3]      = lane_bank[l];
-      rd_addr[8*l +: 8]      = {lane_ctx[l], entry_slot[IW'(lane_entry[l])]};
+      lane_entry[l]     = bank_entry[lane_bank[l]];
+      lane_ctx[l]       = entry_ctx[IW'(lane_entry[l])];
+      rd_valid[l]       = |lane_pick[l];
+      rd_bank[3*l +: 3] = lane_bank[l];
     end
   end
 
@@ -153,12 +178,10 @@ module scheduler #(
       for (int e = 0; e < N; e++)
         need[e] <= 8'h00;
     end else begin
-      for (int e = 0; e < N; e++) begin
-        if (rd_valid[0] && lane_entry[0] == 3'(e))
-          need[e][lane_bank[0]] <= 1'b0;
-        if (rd_valid[1] && lane_entry[1] == 3'(e))
-          need[e][lane_bank[1]] <= 1'b0;
-      end
+      for (int e = 0; e < N; e++)
+        for (int b = 0; b < 8; b++)
+          if (rd_mask[b] && bank_entry[b] == 3'(e))
+            need[e][b] <= 1'b0;
 
       for (int c = 0; c < 2; c++)
         if (ctx_release[c])

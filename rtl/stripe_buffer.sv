@@ -8,9 +8,9 @@ module stripe_buffer (
   input  logic [7:0]   wr_addr,
   input  logic [127:0] wr_data,
 
-  input  logic [1:0]   rd_valid,
   input  logic [5:0]   rd_bank,   // lane l at [3l+:3]
-  input  logic [15:0]  rd_addr,   // lane l at [8l+:8]
+  input  logic [7:0]   rd_mask,   // banks read this cycle
+  input  logic [63:0]  rd_addr,   // bank b at [8b+:8]
 
   output logic [255:0] lane_data  // lane l at [128l+:128]
 );
@@ -34,10 +34,7 @@ module stripe_buffer (
       end else if (wr_valid && wr_bank == 3'(b)) begin
         bank_ce[b] <= 1'b1;
         bank_we[b] <= 1'b1;
-      end else if (rd_valid[0] && rd_bank[2:0] == 3'(b)) begin
-        bank_ce[b] <= 1'b1;
-        bank_we[b] <= 1'b0;
-      end else if (rd_valid[1] && rd_bank[5:3] == 3'(b)) begin
+      end else if (rd_mask[b]) begin
         bank_ce[b] <= 1'b1;
         bank_we[b] <= 1'b0;
       end else begin
@@ -51,10 +48,8 @@ module stripe_buffer (
     for (int b = 0; b < 8; b++) begin
       if (wr_valid && wr_bank == 3'(b))
         bank_addr[b] <= wr_addr;
-      else if (rd_valid[0] && rd_bank[2:0] == 3'(b))
-        bank_addr[b] <= rd_addr[7:0];
-      else if (rd_valid[1] && rd_bank[5:3] == 3'(b))
-        bank_addr[b] <= rd_addr[15:8];
+      else if (rd_mask[b])
+        bank_addr[b] <= rd_addr[8*b +: 8];
     end
   end
 
