@@ -37,6 +37,16 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/setup
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl
 	$(FLOW_RUN) flow/pdn.tcl -log $(FLOW_DIR)/logs/3_pdn.log
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
 	$(FLOW_RUN) flow/place.tcl -log $(FLOW_DIR)/logs/4_place.log
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/4_place.log || { rm -f $@; exit 1; }
+
+# LAYOUT PICTURES
+# Flops drawn by unit over the rest of the cells, with the SRAMs and the keep-out.
+.PHONY: picture
+picture: $(FLOW_DIR)/4_place.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture.py
+	PICTURE_DB=$< PICTURE_BOXES=$(FLOW_DIR)/$*.boxes \
+	  openroad -no_init -no_splash -exit -threads 1 flow/picture.tcl -log $(FLOW_DIR)/logs/$*_picture.log
+	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_DIR)/$*.boxes $@

@@ -3,11 +3,17 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $flow_dir/3_pdn.odb
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*}
 set_routing_layers -signal M1-M7
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # REPAIR
 estimate_parasitics -placement
