@@ -66,7 +66,8 @@
    "+test=backpressure_errors +seed=2 +verilator+quiet",
    "+test=core_reset +verilator+quiet",
    "+test=ring_reset +verilator+quiet",
-   "+test=ring_access +verilator+quiet"
+   "+test=ring_access +verilator+quiet",
+   "+test=profiles +verilator+quiet"
   ],
   "timescale": "1ns/1ps"
  },

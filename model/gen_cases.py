@@ -264,10 +264,107 @@ def case_reload():
     return case
 
 
+# ROW 0 PREDICTION
+
+def general_value(rng):
+    """A coefficient other than 0x01."""
+    return rng.choice([0x00] + list(range(0x02, 0x100)))
+
+
+def predict_profile(rng, k, m, rebuild, column=None):
+    """Row 0 is 0x01 below k, except at column when one is given. Columns at and above k are never 0x01."""
+    coef = [[rng.getrandbits(8) for _ in range(8)] for _ in range(4)]
+    for f in range(8):
+        if f < k and f != column:
+            coef[0][f] = 0x01
+        else:
+            coef[0][f] = general_value(rng)
+    profile = ec.Profile(k, m, rebuild, coef)
+    assert profile.row0_ones() == (column is None)
+    return profile
+
+
+def stripe_sectors(case, profile, row):
+    """Clean host sectors of one stripe and the reference tag base for its descriptor."""
+    rng = case.rng
+    base = rng.getrandbits(32)
+    if profile.rebuild:
+        sectors = [random_sector(rng, ec.drive_reftag(row, s // profile.k))
+                   for s in range(ec.CHUNK_SECTORS * profile.k)]
+    else:
+        sectors = encode_sectors(rng, profile.k, base)
+    return sectors, base
+
+
+def case_predict(phase):
+    case = Case("predict_%d" % phase, 170 + phase)
+    rng = case.rng
+    profiles = []
+    for p in range(4):
+        if phase < 8:
+            # Every profile meets a general value in each column over the eight phases
+            column = (phase + 3 * p) % 8
+            k = min(8, column + 1 + (phase + p) % 2)
+        else:
+            column = None
+            k = [[1, 3, 5, 7], [2, 4, 6, 7]][phase - 8][p]
+        m = 1 + (phase + p) % 4
+        profile = predict_profile(rng, k, m, (phase + p) % 3 == 2, column)
+        case.program(p, profile)
+        profiles.append(profile)
+
+    for p in ([0, 1, 2, 3] if phase % 2 == 0 else [3, 2, 1, 0]):
+        profile = profiles[p]
+        row = case.random_row()
+        sectors, base = stripe_sectors(case, profile, row)
+        # One stale guard a stripe: counted, and caught by the prediction only for row 0 of ones
+        sectors[rng.randrange(len(sectors))].guard ^= 1 << rng.randrange(16)
+        case.stripe(ec.descriptor(base, row, p), host_beats(rng, sectors))
+
+    guard, _, _, predict, done = case.engine.counters
+    assert guard == 4 and done == 4
+    assert predict == (4 if phase >= 8 else 0)
+    return case
+
+
+# STRIPES WITHOUT PARITY
+
+def case_mixed_m():
+    case = Case("mixed_m", 190)
+    rng = case.rng
+    profiles = [
+        encode_profile(rng, 2, 4),
+        ec.Profile(3, 0, False, ec.padded_matrix(ec.encode_matrix(), 3, 0, rng)),
+        ec.Profile(8, 0, True, ec.padded_matrix(ec.encode_matrix(), 8, 0, rng)),
+        encode_profile(rng, 5, 2),
+    ]
+    for p, profile in enumerate(profiles):
+        case.program(p, profile)
+
+    # A stripe without parity follows one with parity on each context
+    order = [0, 1, 0, 1, 1, 3, 2, 0, 3, 1, 2, 3]
+    for n, p in enumerate(order):
+        profile = profiles[p]
+        row = case.random_row()
+        sectors, base = stripe_sectors(case, profile, row)
+        if n == 3:
+            sectors[4].tlast = [0] * ec.SECTOR_BEATS
+        if n == 6:
+            sectors[9].reftag ^= 0x00000100
+        if n == 10:
+            sectors[30].data[7] ^= 0x01
+        case.stripe(ec.descriptor(base, row, p), host_beats(rng, sectors))
+
+    assert case.engine.counters == [1, 1, 1, 0, len(order)]
+    return case
+
+
 def main():
     cases = [case_workload(), case_latency()]
     cases += [case_rate(k) for k in (4, 5, 6, 7)]
     cases += [case_mixed(), case_rebuild_single(), case_rebuild_double(), case_errors(), case_reload()]
+    cases += [case_predict(phase) for phase in range(10)]
+    cases += [case_mixed_m()]
     for case in cases:
         case.write()
         print("%-16s %5d host %5d src %5d par  counts %s" % (

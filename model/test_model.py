@@ -145,6 +145,34 @@ class EngineTest(unittest.TestCase):
             inverted = [ec.split_tuple(t)[0] != ec.crc16_t10dif(d) for d, t in chunk]
             self.assertEqual(inverted, [True, True, False, False])
 
+    def test_row0_prediction_only_for_ones_below_k(self):
+        k = 5
+        base = ec.padded_matrix(ec.encode_matrix(), k, 2, self.rng)
+        beyond = [row[:] for row in base]
+        beyond[0][k:] = [0x02] * (8 - k)
+        general = [row[:] for row in base]
+        general[0][3] = 0x02
+        for coef, predicted in ((beyond, True), (general, False)):
+            profile = ec.Profile(k, 2, False, coef)
+            self.assertEqual(profile.row0_ones(), predicted)
+            engine = programmed_engine({0: profile})
+            host = random_host(self.rng, k, 0)
+            tdata, tuser, tlast = host[6 * 32 + 31]
+            host[6 * 32 + 31] = (tdata, tuser ^ (1 << 50), tlast)
+            _, par = engine.run_stripe(ec.descriptor(0, 9, 0), host)
+            self.assertEqual(engine.counters, [1, 0, 0, int(predicted), 1])
+            inverted = [ec.split_tuple(t)[0] != ec.crc16_t10dif(d) for d, t in split_fragments(par, 2)[1]]
+            self.assertEqual(inverted, [False, True, False, False])
+
+    def test_stripe_without_parity(self):
+        profile = ec.Profile(3, 0, False, ec.padded_matrix(ec.encode_matrix(), 3, 0, self.rng))
+        engine = programmed_engine({2: profile})
+        host = random_host(self.rng, 3, 77)
+        src, par = engine.run_stripe(ec.descriptor(77, 4, 2), host)
+        self.assertEqual(par, [])
+        self.assertEqual(len(src), len(host))
+        self.assertEqual(engine.counters, [0, 0, 0, 0, 1])
+
     def test_commit_rules(self):
         engine = ec.Engine()
         self.assertEqual(engine.write(0x10F, 1), ec.STATUS_ERROR)

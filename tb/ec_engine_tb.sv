@@ -15,6 +15,7 @@ module ec_engine_tb;
   localparam logic [1:0] ST_RESET = 2'd3;
 
   localparam logic [15:0] A_ID      = 16'h000;
+  localparam logic [15:0] A_STATUS  = 16'h001;
   localparam logic [15:0] A_COUNTER = 16'h010;
   localparam logic [31:0] ID_VALUE  = 32'hEC0E_0001;
 
@@ -74,6 +75,7 @@ module ec_engine_tb;
   logic [63:0]  ring_out_data;
   logic         ring_out_ready = 1'b1;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   ec_engine dut (
     .clk            (clk),
@@ -106,7 +108,7 @@ module ec_engine_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .ring_out_ready (ring_out_ready),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -162,6 +164,7 @@ module ec_engine_tb;
 
   int prof_k [4];
   int prof_m [4];
+  logic [3:0] prof_committed;
   int stripe_k       [MAX_DESC];
   int stripe_par_end [MAX_DESC];              // last par beat of each stripe with m above 0
   int n_par_stripes;
@@ -208,11 +211,15 @@ module ec_engine_tb;
       prof_k[p] = 0;
       prof_m[p] = 0;
     end
+    prof_committed = 4'h0;
     for (int i = 0; i < n_ring; i++)
-      if (ring_mem[i][47:32] >= 16'h100 && ring_mem[i][47:32] < 16'h140 &&
-          ring_mem[i][35:32] == 4'h0) begin
-        prof_k[ring_mem[i][37:36]] = int'(ring_mem[i][3:0]);
-        prof_m[ring_mem[i][37:36]] = int'(ring_mem[i][6:4]);
+      if (ring_mem[i][47:32] >= 16'h100 && ring_mem[i][47:32] < 16'h140) begin
+        if (ring_mem[i][35:32] == 4'h0) begin
+          prof_k[ring_mem[i][37:36]] = int'(ring_mem[i][3:0]);
+          prof_m[ring_mem[i][37:36]] = int'(ring_mem[i][6:4]);
+        end
+        if (ring_mem[i][35:32] == 4'hF)
+          prof_committed[ring_mem[i][37:36]] = 1'b1;
       end
     par_total = 0;
     n_par_stripes = 0;
@@ -239,6 +246,8 @@ module ec_engine_tb;
   bit restart = 1'b0;
   bit mon_enable = 1'b0;
   bit stall = 1'b0;                           // random ready and valid gaps
+  bit par_block = 1'b0;                       // par_tready held low
+  bit host_steady = 1'b0;                     // no host valid gaps under stall
   bit commit_sent = 1'b0;
   int host_limit = 0;
   int desc_limit = 0;
@@ -248,6 +257,7 @@ module ec_engine_tb;
   int src_idx = 0;
   int par_idx = 0;
   int par_stripe = 0;
+  int desc_beats = 0;                         // host beats of the accepted descriptors
   longint stripe_end [MAX_DESC];
   longint last_hs_cycle = -1;
   longint appear_cycle = -1;
@@ -279,6 +289,7 @@ module ec_engine_tb;
       src_idx = 0;
       par_idx = 0;
       par_stripe = 0;
+      desc_beats = 0;
       src_hold = 1'b0;
       par_hold = 1'b0;
       last_hs_cycle = -1;
@@ -287,27 +298,10 @@ module ec_engine_tb;
       restart = 1'b0;
     end
 
-    // host stream
-    if (host_tvalid && host_tready) begin
-      if (mon_enable && !commit_sent)
-        fail("host beat taken before its profile was committed");
-      if (host_idx == n_host - 1)
-        last_hs_cycle = cycle;
-      host_idx++;
-      idle = 0;
-    end
-    if (!driver_run)
-      host_tvalid <= 1'b0;
-    else if (!host_tvalid || host_tready) begin
-      if (host_idx < host_limit && (!stall || next_rand(rs_host) % 4 != 0)) begin
-        host_tvalid <= 1'b1;
-        {host_tlast, host_tuser, host_tdata} <= host_mem[host_idx][192:0];
-      end else
-        host_tvalid <= 1'b0;
-    end
-
     // descriptors
     if (desc_valid && desc_ready) begin
+      if (desc_idx < n_desc)
+        desc_beats += 128 * stripe_k[desc_idx];
       desc_idx++;
       idle = 0;
     end
@@ -319,6 +313,27 @@ module ec_engine_tb;
         desc_data <= desc_mem[desc_idx];
       end else
         desc_valid <= 1'b0;
+    end
+
+    // host stream
+    if (host_tvalid && host_tready) begin
+      if (mon_enable && !commit_sent)
+        fail("host beat taken before its profile was committed");
+      if (mon_enable && host_idx >= desc_beats)
+        fail($sformatf("host beat %0d taken with %0d descriptors accepted", host_idx, desc_idx));
+      if (host_idx == n_host - 1)
+        last_hs_cycle = cycle;
+      host_idx++;
+      idle = 0;
+    end
+    if (!driver_run)
+      host_tvalid <= 1'b0;
+    else if (!host_tvalid || host_tready) begin
+      if (host_idx < host_limit && (!stall || host_steady || next_rand(rs_host) % 4 != 0)) begin
+        host_tvalid <= 1'b1;
+        {host_tlast, host_tuser, host_tdata} <= host_mem[host_idx][192:0];
+      end else
+        host_tvalid <= 1'b0;
     end
 
     if (mon_enable) begin
@@ -360,7 +375,7 @@ module ec_engine_tb;
     end
 
     src_tready <= !stall || next_rand(rs_src) % 3 != 0;
-    par_tready <= !stall || next_rand(rs_par) % 4 != 0;
+    par_tready <= !par_block && (!stall || next_rand(rs_par) % 4 != 0);
 
     if (idle > IDLE_LIMIT) begin
       fail($sformatf("watchdog: no transfer for %0d cycles (host %0d/%0d, desc %0d/%0d, src %0d/%0d, par %0d/%0d)",
@@ -377,9 +392,15 @@ module ec_engine_tb;
   end
 
   // PORT STATE IN CORE RESET
+  // In test mode the synchronizer is bypassed, so the ports follow rst_n from the first edge.
   int core_fall_edges = 0;
   int core_rise_edges = 2;
   bit core_window = 1'b1;
+  int core_enter_edges;
+  int core_leave_edges;
+
+  assign core_enter_edges = test_mode ? 1 : 3;
+  assign core_leave_edges = test_mode ? 1 : 2;
 
   always @(negedge rst_n) begin
     core_fall_edges = 0;
@@ -392,7 +413,7 @@ module ec_engine_tb;
       core_fall_edges++;
       if (rst_n)
         core_rise_edges++;
-      if (rst_n && core_rise_edges >= 2)
+      if (rst_n && core_rise_edges >= core_leave_edges)
         core_window = 1'b0;
     end
   end
@@ -401,16 +422,18 @@ module ec_engine_tb;
     core_rise_edges = 0;
 
   always @(negedge clk)
-    if (core_window && core_fall_edges >= 3 && (!rst_n || core_rise_edges < 2) &&
+    if (core_window && core_fall_edges >= core_enter_edges && (!rst_n || core_rise_edges < core_leave_edges) &&
         (host_tready || desc_ready || src_tvalid || par_tvalid))
       fail($sformatf("port active in core reset: host_tready %b desc_ready %b src_tvalid %b par_tvalid %b",
                      host_tready, desc_ready, src_tvalid, par_tvalid));
 
   // RING MASTER
   logic [63:0] ring_rx_q [$];
+  logic [63:0] ring_log [$];                  // every flit out, in order
   logic [7:0]  ring_tag = 8'h00;
   logic [31:0] rs_ring = 32'h2468_ace1;
   bit          ring_stall = 1'b1;
+  bit          ring_block = 1'b0;             // ring_out_ready held low
   bit          ring_check = 1'b0;
   bit          ring_hold = 1'b0;
   logic [63:0] ring_last;
@@ -421,11 +444,12 @@ module ec_engine_tb;
       fail("ring_out flit changed while stalled");
     if (ring_out_valid && ring_out_ready) begin
       ring_rx_q.push_back(ring_out_data);
+      ring_log.push_back(ring_out_data);
       idle = 0;
     end
     ring_hold = ring_out_valid && !ring_out_ready;
     ring_last = ring_out_data;
-    ring_out_ready <= !ring_stall || next_rand(rs_ring) % 4 != 0;
+    ring_out_ready <= !ring_block && (!ring_stall || next_rand(rs_ring) % 4 != 0);
   end
 
   function automatic logic [63:0] request_flit(bit write, logic [3:0] hops, logic [7:0] tag,
@@ -543,6 +567,49 @@ module ec_engine_tb;
       ring_read_expect(A_COUNTER + 16'(i), counts_mem[i], {case_name, " ", names[i]});
   endtask
 
+  // Any write clears a counter, and the counts that follow must stay exact.
+  task automatic clear_counters();
+    for (int i = 0; i < 5; i++)
+      ring_write_expect(A_COUNTER + 16'(i), 32'(i), ST_OK, "counter clear");
+  endtask
+
+  // The interface specification does not say whether STATUS[3:2] counts the contexts in use
+  // or gives one bit per context, so either form is accepted.
+  task automatic status_expect(int queued, logic [1:0] contexts, logic [3:0] valid, logic [3:0] busy,
+                               string what);
+    logic [1:0]  status;
+    logic [31:0] data;
+    logic [1:0]  count;
+    ring_access(1'b0, A_STATUS, 32'd0, status, data);
+    count = 2'(contexts[0]) + 2'(contexts[1]);
+    if (status != ST_OK || data[31:12] != 20'd0 || data[11:8] != busy || data[7:4] != valid ||
+        data[1:0] != 2'(queued) || !(data[3:2] == count || data[3:2] == contexts))
+      fail($sformatf("%s: STATUS gave status %0d data %08h, expected %0d queued, contexts %02b, valid %04b, busy %04b",
+                     what, status, data, queued, contexts, valid, busy));
+  endtask
+
+  function automatic bit register_mapped(logic [15:0] addr);
+    return addr <= A_STATUS || (addr >= A_COUNTER && addr <= A_COUNTER + 16'd4) ||
+           (addr >= 16'h100 && addr < 16'h140 && (addr[3:0] <= 4'h8 || addr[3:0] == 4'hF));
+  endfunction
+
+  task automatic commit_expect(int profile, logic [31:0] value, string what);
+    ring_read_expect(16'h10F + 16'(16 * profile), value, what);
+  endtask
+
+  function automatic logic [31:0] config_word(int k, int m, bit rebuild);
+    return {23'd0, rebuild, 1'b0, 3'(m), 4'(k)};
+  endfunction
+
+  // All nine words of a profile with a fixed pattern, then the commit
+  task automatic fill_profile(int profile, logic [31:0] config_value, string what);
+    logic [15:0] base = 16'h100 + 16'(16 * profile);
+    ring_write_expect(base, config_value, ST_OK, what);
+    for (int w = 1; w < 9; w++)
+      ring_write_expect(base + 16'(w), {8'(profile), 8'(w), 16'h0101}, ST_OK, what);
+    ring_write_expect(base + 16'hF, 32'd1, ST_OK, what);
+  endtask
+
   // PORT STATE IN RING RESET
   int ring_fall_edges = 0;
   bit ring_window = 1'b1;
@@ -608,6 +675,7 @@ module ec_engine_tb;
     core_reset(6);
     repeat (30) @(posedge clk);
     program_profiles(1'b0);
+    clear_counters();
     start_traffic(n_host, n_desc);
     wait_outputs(name);
     check_counters();
@@ -683,10 +751,55 @@ module ec_engine_tb;
     rate_check("mixed");
   endtask
 
+  // With par_ stalled the first two stripes keep both contexts, so the host must stop
+  // exactly at the end of the second stripe. The host sends without gaps until then,
+  // so that the beat after the stripe is on offer from the start.
+  task automatic test_backpressure();
+    int held;
+    load_case("rate_k6");
+    core_reset(6);
+    repeat (30) @(posedge clk);
+    program_profiles(1'b0);
+    clear_counters();
+    stall = 1'b1;
+    host_steady = 1'b1;
+    par_block = 1'b1;
+
+    // no descriptor yet, so no host beat either
+    start_traffic(n_host, 0);
+    repeat (300) @(posedge clk);
+    if (host_idx != 0)
+      fail($sformatf("%0d host beats taken before any descriptor", host_idx));
+    desc_limit = n_desc;
+
+    held = 128 * (stripe_k[0] + stripe_k[1]);
+    wait (host_idx >= held);
+    repeat (3000) @(posedge clk);
+    if (host_idx != held || desc_idx != 4)
+      fail($sformatf("par_ stalled: %0d host beats and %0d descriptors taken, expected %0d and 4",
+                     host_idx, desc_idx, held));
+    if (src_idx != held)
+      fail($sformatf("par_ stalled: %0d src beats out, expected %0d", src_idx, held));
+    status_expect(2, 2'b11, 4'b0001, 4'b0001, "both contexts held");
+    host_steady = 1'b0;
+    par_block = 1'b0;
+    wait_outputs("rate_k6 after the stall");
+    check_counters();
+  endtask
+
+  // Row 0 prediction over every profile and column, then stripes without parity
+  task automatic test_profiles();
+    for (int phase = 0; phase < 10; phase++)
+      run_case($sformatf("predict_%0d", phase));
+    run_case("mixed_m");
+    stall = 1'b1;
+    run_case("mixed_m");
+  endtask
+
   task automatic test_core_reset();
     logic [1:0]  status;
     logic [31:0] data;
-    int unsigned delay_ps;
+    int delay_ps;
 
     // reset in mid-traffic, ring read meanwhile
     load_case("rate_k4");
@@ -713,25 +826,35 @@ module ec_engine_tb;
     wait_outputs("after core reset");
     check_counters();
 
-    // reset swept across a counter read
+    // reset swept across a counter read, the first six falling ahead of the edge that takes it
     load_case("latency");
-    for (int step = 0; step < 10; step++) begin
+    for (int step = 0; step < 16; step++) begin
       core_reset(5);
       repeat (30) @(posedge clk);
       program_profiles(1'b0);
       start_traffic(n_host, n_desc);
       wait_outputs("sweep stripe");
       ring_read_expect(A_COUNTER + 16'd4, 32'd1, "STRIPES_DONE before the sweep");
-      delay_ps = 500 + step * 4400;
+      delay_ps = step < 6 ? -1000 - step * 2000 : 500 + (step - 6) * 4400;
+      @(posedge ring_clk);
       fork
-        ring_access(1'b0, A_COUNTER + 16'd4, 32'd0, status, data);
         begin
-          // from the edge that takes the request
+          if (delay_ps < 0)
+            repeat (2) @(posedge ring_clk);
+          ring_access(1'b0, A_COUNTER + 16'd4, 32'd0, status, data);
+        end
+        begin
+          // from the edge that takes the request, which is three ring cycles on for a reset
+          // ahead of it, since the node is idle
           #0.05;
-          do
-            @(posedge ring_clk);
-          while (!(ring_in_valid && ring_in_ready));
-          #(delay_ps * 1ps);
+          if (delay_ps < 0)
+            #((15000 + delay_ps) * 1ps);
+          else begin
+            do
+              @(posedge ring_clk);
+            while (!(ring_in_valid && ring_in_ready));
+            #(delay_ps * 1ps);
+          end
           rst_n = 1'b0;
           mon_enable = 1'b0;
           driver_run = 1'b0;
@@ -758,6 +881,55 @@ module ec_engine_tb;
     for (int w = 0; w < 5; w++)
       ring_write_expect(16'h130 + 16'(w), w == 0 ? 32'h0000_0024 : 32'h0101_0101, ST_OK, "profile rewrite");
     ring_write_expect(16'h13F, 32'd0, ST_OK, "commit of a complete profile");
+
+    // every profile written in full, then eight of its words after a core reset
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < 4; p++)
+        fill_profile(p, config_word(1 + 2 * p, p, p[0]), "profile before a core reset");
+      status_expect(0, 2'b00, 4'b1111, 4'b0000, "four valid profiles");
+      core_reset(5);
+      repeat (200) @(posedge clk);
+      status_expect(0, 2'b00, 4'b0000, 4'b0000, "STATUS after a core reset");
+      for (int p = 0; p < 4; p++)
+        commit_expect(p, 32'd0, $sformatf("profile %0d flags after a core reset", p));
+      for (int p = 0; p < 4; p++) begin
+        int missing = (3 * round + p) % 9;
+        logic [15:0] base = 16'h100 + 16'(16 * p);
+        for (int w = 0; w < 9; w++)
+          if (w != missing)
+            ring_write_expect(base + 16'(w), w == 0 ? config_word(8, 4, 1'b0) : 32'h0101_0101, ST_OK,
+                              "profile rewrite");
+        ring_write_expect(base + 16'hF, 32'd1, ST_ERROR,
+                          $sformatf("commit of profile %0d without word %0d", p, missing));
+        commit_expect(p, 32'h1FF & ~(32'd1 << missing), "flags with one word missing");
+        ring_write_expect(base + 16'(missing), missing == 0 ? config_word(8, 4, 1'b0) : 32'h0101_0101,
+                          ST_OK, "missing word");
+        ring_write_expect(base + 16'hF, 32'd1, ST_OK, "commit of the completed profile");
+        commit_expect(p, 32'h8000_01FF, "flags of the completed profile");
+      end
+    end
+
+    // In test mode the synchronizers are bypassed, so the port flops follow rst_n at the next edge.
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #0.29 rst_n = 1'b0;
+    @(posedge clk);
+    #0.1;
+    if (desc_ready || host_tready)
+      fail("ports still ready one edge into a test-mode reset");
+    repeat (3) @(posedge clk);
+    #0.31 rst_n = 1'b1;
+    @(posedge clk);
+    #0.1;
+    if (!desc_ready)
+      fail("desc_ready still low one edge after a test-mode reset");
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (200) @(posedge clk);
+    for (int p = 0; p < 4; p++)
+      commit_expect(p, 32'd0, $sformatf("profile %0d flags after a test-mode reset", p));
   endtask
 
   // Background flits for the ring reset run, with what must come out for each.
@@ -879,6 +1051,7 @@ module ec_engine_tb;
     logic [31:0] config1 = 32'd0;
     logic [7:0]  tag;
     logic [63:0] flit;
+    logic [63:0] response;
     bit found;
 
     load_case("reload");
@@ -892,6 +1065,9 @@ module ec_engine_tb;
     // hold the profile-2 descriptor until the new matrix is under way
     start_traffic(n_host, 2);
     wait (host_idx >= 64);
+    status_expect(1, 2'b01, prof_committed, 4'b0010, "first stripe running");
+    if (host_idx >= 128 * prof_k[1])
+      fail("the first stripe ended before STATUS was read");
     ring_access(1'b1, 16'h110, config1 ^ 32'h0000_0011, status, data);
     if (status != ST_BUSY)
       fail($sformatf("write to a running profile gave status %0d, expected BUSY", status));
@@ -900,6 +1076,15 @@ module ec_engine_tb;
     if (host_idx >= 2 * 128 * prof_k[1])
       fail("profile 1 stripes ended before the BUSY check was over");
     for (int i = 0; i < n_ring2; i++) begin
+      // The profile-2 descriptor waits at the head until the commit, and holds nothing.
+      if (i == n_ring2 - 1) begin
+        wait (host_idx >= 2 * 128 * prof_k[1]);
+        repeat (500) @(posedge clk);
+        if (host_idx != 2 * 128 * prof_k[1] || desc_idx != 3)
+          fail($sformatf("%0d host beats and %0d descriptors taken before the reload commit",
+                         host_idx, desc_idx));
+        status_expect(1, 2'b00, prof_committed & 4'b1011, 4'b0000, "descriptor waiting for the commit");
+      end
       ring_access(1'b1, ring2_mem[i][47:32], ring2_mem[i][31:0], status, data);
       if (status != ST_OK)
         fail($sformatf("reload write %03h gave status %0d", ring2_mem[i][47:32], status));
@@ -908,6 +1093,7 @@ module ec_engine_tb;
     end
     wait_outputs("reload");
     check_counters();
+    status_expect(0, 2'b00, prof_committed, 4'b0000, "idle after the reload");
 
     // register map
     ring_read_expect(A_ID, ID_VALUE, "ID");
@@ -918,10 +1104,75 @@ module ec_engine_tb;
     if (status != ST_ERROR)
       fail($sformatf("write to ID gave status %0d", status));
     ring_read_expect(A_ID, ID_VALUE, "ID after a write");
+
+    // for each address bit, an unmapped address one bit away from a register, where one exists
+    for (int b = 0; b < 16; b++) begin
+      logic [15:0] flip = 16'(1) << b;
+      for (int a = 0; a < 16'h140; a++)
+        if (register_mapped(16'(a)) && (16'(a) & flip) == 16'd0 && !register_mapped(16'(a) | flip)) begin
+          ring_access(1'b0, 16'(a) | flip, 32'd0, status, data);
+          if (status != ST_ERROR || data != 32'd0)
+            fail($sformatf("read of unmapped %04h gave status %0d data %08h", 16'(a) | flip, status, data));
+          ring_write_expect(16'(a) | flip, 32'h0000_0011, ST_ERROR, "write to an unmapped address");
+          break;
+        end
+    end
     ring_access(1'b1, A_COUNTER + 16'd4, 32'hFFFF_FFFF, status, data);
     if (status != ST_OK)
       fail($sformatf("counter clear gave status %0d", status));
     ring_read_expect(A_COUNTER + 16'd4, 32'd0, "STRIPES_DONE after a clear");
+
+    // written flags word by word on the unused profiles
+    for (int p = 0; p < 4; p += 3) begin
+      logic [15:0] base = 16'h100 + 16'(16 * p);
+      commit_expect(p, 32'd0, "flags of an unused profile");
+      for (int w = 0; w < 9; w++) begin
+        logic [31:0] value = w == 0 ? config_word(3 + p, 2, p == 3) : {8'(w), 8'(p), 16'hA55A ^ 16'(w)};
+        ring_write_expect(base + 16'(w), value, ST_OK, "profile word");
+        commit_expect(p, (32'd1 << (w + 1)) - 32'd1, $sformatf("flags after word %0d of profile %0d", w, p));
+        ring_read_expect(base + 16'(w), value, "profile word read back");
+      end
+    end
+
+    // commit refused for k or m out of range
+    ring_write_expect(16'h100, config_word(0, 1, 1'b0), ST_OK, "config with k 0");
+    ring_write_expect(16'h10F, 32'd1, ST_ERROR, "commit with k 0");
+    ring_write_expect(16'h100, config_word(9, 1, 1'b0), ST_OK, "config with k 9");
+    ring_write_expect(16'h10F, 32'd1, ST_ERROR, "commit with k 9");
+    ring_write_expect(16'h100, config_word(8, 5, 1'b0), ST_OK, "config with m 5");
+    ring_write_expect(16'h10F, 32'd1, ST_ERROR, "commit with m 5");
+    commit_expect(0, 32'h0000_01FF, "profile 0 after refused commits");
+    ring_write_expect(16'h100, config_word(8, 4, 1'b1), ST_OK, "config with k 8 and m 4");
+    ring_write_expect(16'h10F, 32'd1, ST_OK, "commit with k 8 and m 4");
+    ring_write_expect(16'h13F, 32'd1, ST_OK, "commit of profile 3");
+    commit_expect(0, 32'h8000_01FF, "profile 0 after its commit");
+    status_expect(0, 2'b00, prof_committed | 4'b1001, 4'b0000, "after the commits");
+    ring_write_expect(16'h108, 32'h0202_0202, ST_OK, "coefficient write after a commit");
+    commit_expect(0, 32'h0000_01FF, "profile 0 after a write to a committed profile");
+    status_expect(0, 2'b00, prof_committed | 4'b1000, 4'b0000, "after a write to a committed profile");
+
+    // A response waits in the node while the output is stalled, behind the flit ahead of it.
+    ring_block = 1'b1;
+    tag = ring_tag;
+    ring_tag++;
+    flit = request_flit(1'b0, 4'd3, tag, 16'h0321, 32'd0);
+    ring_log.delete();
+    ring_send(flit);
+    flit[61:58] = 4'd2;
+    response = {1'b1, 1'b0, 4'd0, ST_OK, ring_tag, A_ID, ID_VALUE};
+    fork
+      ring_access(1'b0, A_ID, 32'd0, status, data);
+      begin
+        repeat (60) @(posedge ring_clk);
+        if (ring_log.size() != 0)
+          fail("flit left while ring_out_ready was low");
+        #0.3 ring_block = 1'b0;
+      end
+    join
+    ring_expect(flit, '1, 400, found);
+    if (ring_log.size() != 2 || ring_log[0] != flit || ring_log[1] != response)
+      fail($sformatf("stalled ring output gave %0d flits, expected %016h then %016h",
+                     ring_log.size(), flit, response));
 
     // forwarding
     tag = ring_tag;
@@ -968,11 +1219,12 @@ module ec_engine_tb;
       "rates":        test_rates();
       "rebuild":      begin run_case("rebuild_single"); run_case("rebuild_double"); end
       "errors":       run_case("errors");
-      "backpressure": begin stall = 1'b1; run_case("rate_k6"); end
+      "backpressure": test_backpressure();
       "backpressure_errors": begin stall = 1'b1; run_case("errors"); end
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "ring_access":  test_ring_access();
+      "profiles":     test_profiles();
       default:        fail($sformatf("unknown test '%s'", test));
     endcase
     repeat (10) @(posedge clk);

@@ -18,6 +18,7 @@ runs=(
   "+test=core_reset +verilator+quiet"
   "+test=ring_reset +verilator+quiet"
   "+test=ring_access +verilator+quiet"
+  "+test=profiles +verilator+quiet"
 )
 
 # Packages compile ahead of the modules that import them.
@@ -27,7 +28,7 @@ else
   rtl=($(ls rtl/*pkg*.sv 2>/dev/null) $(ls rtl/*.sv rtl/*.v 2>/dev/null | grep -v pkg))
 fi
 
-verilator --binary --timing --timescale 1ns/1ps -j 0 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ec_engine_tb -Mdir "$build/obj" -o ec_engine_tb \
   tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v "${rtl[@]}" tb/ec_engine_tb.sv \
   > "$build/verilator.log" 2>&1
