@@ -1,5 +1,3 @@
-# ec_engine build: reference cases, bench, flow and sign-off.
-
 SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/ec_engine.toml
@@ -23,7 +21,7 @@ bench:
 
 # SIGN-OFF
 check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/check
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/check
 
 early: place
 	signoff run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
@@ -35,3 +33,5 @@ clean:
 	rm -rf build/flow build/tb build/signoff
 
 -include flow/flow.mk
+-include flow/route.mk
+-include scripts/checks.mk

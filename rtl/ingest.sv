@@ -155,10 +155,18 @@ module ingest (
   assign active_next = running && !(take && stripe_end);
 
   // host_tready rises only for beats of a running stripe or of a head stripe that can start.
+  // Both outcomes of this cycle's host transfer are worked out ahead, so the
+  // transfer only selects one on its way from the port to host_tready.
+  logic [10:0] port_base;
   logic [10:0] port_count_next;
+  logic        permit_taken;
+  logic        permit_idle;
 
-  assign port_count_next = (start ? {9'd0, beat_held} : port_count) + {10'd0, beat_accept};
-  assign beat_permit     = (active_next && port_count_next < {stripe_k, 7'd0}) || head_ready;
+  assign port_base       = start ? {9'd0, beat_held} : port_count;
+  assign port_count_next = port_base + {10'd0, beat_accept};
+  assign permit_taken    = active_next && {1'b0, port_base} + 12'd1 < {1'b0, stripe_k, 7'd0};
+  assign permit_idle     = active_next && port_base < {stripe_k, 7'd0};
+  assign beat_permit     = (beat_accept ? permit_taken : permit_idle) || head_ready;
 
   // CRC AND FRAMING
   logic [15:0] crc_next;
