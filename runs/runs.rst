@@ -22,3 +22,39 @@ Runs
      - not run
      - not run
      - 20,407 um2 synthesized (cells and macros)
+   * - place-2
+     - 7716532
+     - placement (no scan)
+     - -17.2
+     - -471
+     - not run
+     - not run
+     - not run
+     - 21,158 um2 placed (54%)
+   * - place-3
+     - 1909c3c
+     - placement with scan
+     - -94.4
+     - -8,268
+     - not run
+     - not run
+     - not run
+     - 22,041 um2 placed (56%)
+   * - place-4
+     - 29a7753
+     - placement with scan
+     - -43.9
+     - -43.9
+     - not run
+     - not run
+     - not run
+     - 21,936 um2 placed (56%)
+   * - place-5
+     - b88de07
+     - placement with scan
+     - +27.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,987 um2 placed (56%)
