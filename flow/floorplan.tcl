@@ -124,17 +124,32 @@ proc interface_pins {block prefixes} {
   return [concat [lrange $bits 0 [expr {$half - 1}]] [lsort $controls] [lrange $bits $half end]]
 }
 
-# Pins alternate between two layers, spread evenly from start to end along the edge.
-proc place_edge {edge names layers start end die_width die_height} {
+# Pins alternate between two layers, spread evenly from start to end along the
+# edge, each centred on a routing track of its layer so the router can reach it.
+proc track_centre {block layer_name along axis} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set dbu [$block getDbUnitsPerMicron]
+  if {$axis eq "y"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set track [expr {round(($along * $dbu - $origin) / double($step))}]
+  return [expr {double($origin + $track * $step) / $dbu}]
+}
+
+proc place_edge {block edge names layers start end die_width die_height} {
   set count [llength $names]
   set pitch [expr {($end - $start) / $count}]
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$start + ($index + 0.5) * $pitch}]
     set layer [lindex $layers [expr {$index % 2}]]
+    set width [expr {$layer in {M4 M5} ? 0.024 : 0.032}]
     switch $edge {
-      west  { set location [list 0 $along]; set size {0.2 0.032} }
-      east  { set location [list $die_width $along]; set size {0.2 0.032} }
-      north { set location [list $along $die_height]; set size {0.032 0.2} }
+      west  { set location [list 0 [track_centre $block $layer $along y]]; set size [list 0.2 $width] }
+      east  { set location [list $die_width [track_centre $block $layer $along y]]; set size [list 0.2 $width] }
+      north { set location [list [track_centre $block $layer $along x] $die_height]; set size [list $width 0.2] }
     }
     place_pin -pin_name [lindex $names $index] -layer $layer -location $location -pin_size $size
   }
@@ -159,9 +174,9 @@ foreach bterm [$block getBTerms] {
 
 set side_start [expr {$ram_top + 2}]
 set side_end [expr {$die_height - $margin - 2}]
-set west_pitch [place_edge west $west_pins {M4 M6} $side_start $side_end $die_width $die_height]
-set east_pitch [place_edge east $east_pins {M4 M6} $side_start $side_end $die_width $die_height]
-set north_pitch [place_edge north $north_pins {M5 M7} [expr {$margin + 2}] [expr {$die_width - $margin - 2}] $die_width $die_height]
+set west_pitch [place_edge $block west $west_pins {M4 M6} $side_start $side_end $die_width $die_height]
+set east_pitch [place_edge $block east $east_pins {M4 M6} $side_start $side_end $die_width $die_height]
+set north_pitch [place_edge $block north $north_pins {M5 M7} [expr {$margin + 2}] [expr {$die_width - $margin - 2}] $die_width $die_height]
 
 # TAPS
 tapcell -distance 25 \
