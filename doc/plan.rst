@@ -283,45 +283,50 @@ The design is full scan with eight chains.
 - Every ``clock_gate`` takes ``scan_en`` as its test enable, so the gated flops shift.
 - ``test_mode`` bypasses both reset synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic.
 
-Scan is not in the flow yet. Run trial-1 placed the design without scan flops, and the RTL ties ``scan_out`` low until the chains are stitched.
+The placement stage swaps the flops before global placement and stitches the chains after it. In run place-5 chains 0 to 6 hold 1,235 or 1,236 core flops each and chain 7 the 294 ring flops, and no flop is left out. The scan-out buffer of each chain replaces the tie cell that the RTL drives ``scan_out`` from.
 
 Floorplan
 ---------
 
 The outline is a rectangle whose core is 1.5 times as wide, east to west, as it is high, and standard cells and macros together fill 53% of the core. The floorplan script derives the outline from the synthesized netlist on every run. At RTL freeze the outline of that netlist is fixed and joins the locked limits.
 
-The script sums the footprints of all instances and divides by 0.53. It takes the core height as the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width as 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side. For run trial-1 this gives the following.
+RTL freeze
+~~~~~~~~~~
+
+We froze the RTL at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The script stops when a later netlist fills the frozen core to more than 1.5 points off 53%, since the outline would then have to be derived again.
+
+The derivation sums the footprints of all instances of the synthesized netlist and divides by 0.53. The core height is the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width is 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - value at freeze (place-5)
    * - standard cells (footprint equals Liberty area)
-     - 9,400 um2
+     - 9,621 um2
    * - SRAM, eight footprints of 16.72 um by 84.0 um
      - 11,236 um2
    * - cells and macros by footprint
-     - 20,635 um2
+     - 20,857 um2
    * - core area at 53%
-     - 38,935 um2
-   * - core, 597 rows
-     - 241.8 um by 161.2 um
+     - 39,353 um2
+   * - core, 600 rows by 4,500 sites
+     - 243.000 um by 162.000 um (39,366 um2)
    * - utilization
-     - 0.529
+     - 0.530
    * - die
-     - 246.1 um by 165.5 um
+     - 247.320 um by 166.320 um
 
-The synthesis report's 20,407 um2 counts each SRAM at its Liberty area of 1,375.9 um2 rather than its footprint of 1,404.5 um2, so the floorplan works from 20,635 um2 (20,407 um2 would give a core of 240.6 um by 160.4 um). The 1.5 to 1 ratio holds for the core, and with its margin the die is 1.49 to 1.
+The synthesis report counts each SRAM at its Liberty area of 1,375.9 um2 rather than its footprint of 1,404.5 um2, so its total is lower than the footprint sum. The 1.5 to 1 ratio holds for the core, and with its margin the die is 1.49 to 1.
 
-- The SRAM row lies along the south edge, flush with the core boundary, from bank 0 in the west to bank 7 in the east. It takes the south 84 um of the core's 161.2 um.
-- The banks form four mirrored pairs. The west bank of each pair is mirrored (``MY``), so the pin edges of both banks face a channel of 12.0 um between them. The pairs are 19.98 um apart at the trial-1 outline. The macros obstruct M1 to M4 only, so the bank read and write buses cross the row on M5 to M7 and drop to the M4 pins in the channels.
-- The thermal sensor keep-out is 15 um by 15 um, centred W/4 from the west edge and H/3 from the north edge of the core, at (62.6, 109.6) um from the die's south-west corner for trial-1. It carries a hard placement blockage and a routing obstruction on M1 to M4. The rows are cut around it, so it gets no tap cells and no rails. The script stops if the keep-out comes within 2 um of the SRAM row.
+- The SRAM row lies along the south edge, flush with the core boundary, from bank 0 in the west to bank 7 in the east. It takes the south 84 um of the core's 162.0 um.
+- The banks form four mirrored pairs. The west bank of each pair is mirrored (``MY``), so the pin edges of both banks face a channel of 12.0 um between them. The pairs are 20.4 um apart at the frozen outline. The macros obstruct M1 to M4 only, so the bank read and write buses cross the row on M5 to M7 and drop to the M4 pins in the channels.
+- The thermal sensor keep-out is 15 um by 15 um, centred W/4 from the west edge and H/3 from the north edge of the core, at (62.9, 110.2) um from the die's south-west corner. It carries a hard placement blockage and a routing obstruction on M1 to M4. The rows are cut around it, so it gets no tap cells and no rails. The script stops if the keep-out comes within 2 um of the SRAM row.
 - The multiply lanes and the accumulator file form one cluster around the keep-out, north of the west half of the SRAM row. The drain lies east of the cluster, with the ``par_`` output registers against the east edge.
 - ``host_rx`` and ``ingest`` hold the west strip beside the host pins. The ingest write bus runs east along the top of the SRAM row, and the forward pipeline to ``src_`` runs along the north band.
 - ``ring_node`` and ``regs`` sit in the north-east, under the ring pins.
 
-The unit placement is an intent. The flow sets no region or guide for it and leaves it to timing-driven placement from the pin sides and the SRAM row. The trial-1 placement has not been checked against it yet.
+The unit placement is an intent. The flow sets no region or guide for it and leaves it to timing-driven placement from the pin sides and the SRAM row. The place-5 picture shows the lanes and accumulators spread from the SRAM channels to the east half of the core, with the keep-out at the cluster's west edge, and timing was met without steering them.
 
 The script places the pins from the port list by interface. ``host_`` and ``desc_`` go on the west edge, ``src_`` and ``par_`` on the east edge, and the ring, clock, reset and test ports on the north edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. The side pins are spread over the part of the edge above the SRAM row. The script stops if a port belongs to no edge. Layers and pitches are given in the integration notes.
 
@@ -403,7 +408,7 @@ Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of 
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
-Run trial-1 placed the design at a setup WNS of -77.1 ps and a TNS of -23,902 ps at SS, before scan, clock tree and the re-read of the constraints. Hold has not been run.
+Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give.
 
 Verification
 ------------

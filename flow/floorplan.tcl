@@ -6,18 +6,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# Standard cells and macros together fill CORE_UTILIZATION of the core,
-# which is 1.5 times as wide as it is high.
+# The outline was fixed at RTL freeze, where standard cells and macros of the
+# synthesized netlist filled 53% of a core 1.5 times as wide as it is high
+# (243.000 um by 162.000 um, 600 rows). A netlist that strays from that
+# utilization needs the outline derived again.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {$cell_area / $::env(CORE_UTILIZATION)}]
-set core_height [expr {ceil(sqrt($core_area / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
+set core_width 243.000
+set core_height 162.000
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.015} {
+  error [format "netlist fills %.3f of the frozen core, not %.2f: derive the outline again" $utilization $::env(CORE_UTILIZATION)]
+}
 
 # The die margin is a whole number of sites and rows, so the core origin is on both grids.
 set margin 2.16
