@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set site_width 0.054
+set row_height 0.270
 set core_width 243.000
 set core_height 162.000
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
