@@ -6,12 +6,12 @@ ec_engine integration notes
 Outline
 -------
 
-The macro is a rectangle of 246.1 um by 165.5 um. This is the trial-1 core of 241.8 um by 161.2 um with the floorplan's margin of 2.16 um on every side. The floorplan script recomputes the outline from the netlist on every run, so the size will move until RTL freeze fixes it. The eight SRAMs form a row along the south edge, 84 um high.
+The macro is a rectangle of 247.32 um by 166.32 um. This is the core of 243.0 um by 162.0 um that RTL freeze fixed, with the floorplan's margin of 2.16 um on every side. The eight SRAMs form a row along the south edge, 84 um high.
 
 Pins
 ----
 
-Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins lie only above the SRAM row, from 88.2 um to 161.4 um above the south edge. North pins run from 4.2 um to 242.0 um east of the west edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. Spans and pitches are those of the trial-1 outline.
+Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins lie only above the SRAM row, from 88.2 um to 162.2 um above the south edge. North pins run from 4.2 um to 243.2 um east of the west edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. Every pin is centred on a routing track of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +25,19 @@ Signal pins sit on the west, east and north edges, with none on the south edge. 
      - ``host_``, ``desc_``
      - M4 and M6 alternating
      - 261
-     - 0.280
+     - 0.284
    * - east, south to north
      - ``src_``, ``par_``
      - M4 and M6 alternating
      - 395
-     - 0.185
+     - 0.187
    * - north, west to east
      - ``ring_in_``, ``scan_in``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``scan_out``, ``ring_out_``
-     - M5 and M7 alternating
+     - M5
      - 154
-     - 1.544
+     - 1.552
 
-Side pins are 0.2 um by 0.032 um and north pins 0.032 um by 0.2 um, on the die edge. The macro routes its signals on M1 to M7.
+Pins are 0.2 um long and as wide as their layer's wires (0.024 um on M4 and M5, 0.032 um on M6), inside the die with one end on its edge. The macro routes its signals on M1 to M7.
 
 Supplies
 --------
@@ -96,7 +96,7 @@ Test
 Thermal sensor keep-out
 -----------------------
 
-The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. At the trial-1 outline it is centred at (62.6, 109.6) um from the macro's south-west corner and spans 55.1 um to 70.1 um east and 102.1 um to 117.1 um north. The macro places no cells there and has no wiring on M1 to M4. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out. The box moves with the outline until RTL freeze.
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
 
 Hand-off views
 --------------
