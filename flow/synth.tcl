@@ -74,7 +74,9 @@ foreach lib [concat $logic_libs $seq_lib] {
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use \
   -constr $constraints -D $::env(CLOCK_PERIOD)
 
-splitnets -ports
+# Inner buses are split to single nets. Ports stay buses, so the netlist keeps
+# the RTL's port list for the gate-level bench.
+splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
