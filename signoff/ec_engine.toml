@@ -37,3 +37,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.br_ack", "u_bridge_core.br_core_reset", "u_ring_node.br_req", "u_ring_node.br_reset_seen"]
+reason = "levels of the four-phase register bridge and the core reset state, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.br_addr", "u_ring_node.br_write", "u_ring_node.br_wdata"]
+reason = "request held stable from the request level until the acknowledge; the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.br_status", "u_bridge_core.br_rdata"]
+reason = "answer held stable while the acknowledge level is high; the ring side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_1"]
+modes = ["func"]
+reason = "asynchronous core reset pin into its three-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage_1"]
+modes = ["func"]
+reason = "asynchronous ring reset pin into its three-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses both synchronizers, so the tester drives each reset straight into the logic in step with the test clocks"

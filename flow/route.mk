@@ -1,0 +1,32 @@
+# CLOCK TREE, ROUTING AND FINISHING
+# Included after flow/flow.mk, whose FLOW_RUN and variables it uses. A stage
+# that fails removes its database, so that make never takes it as built.
+
+PYTHON_EXE ?= python3
+
+.PHONY: cts grt route final gds
+
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_RUN) flow/cts.tcl -log $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/grt.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_RUN) flow/grt.tcl -log $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/setup.tcl
+	$(FLOW_RUN) flow/route.tcl -log $(FLOW_DIR)/logs/5_2_route.log || { rm -f $@; exit 1; }
+
+# finish.tcl also writes 6_final.def, 6_final.v, 6_final_physical.v and 6_final.spef.
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+	$(FLOW_RUN) flow/finish.tcl -log $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { cat $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
