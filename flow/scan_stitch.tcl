@@ -4,6 +4,16 @@ set scan_dbu [$scan_block getDbUnitsPerMicron]
 set scan_core_chains 7
 set scan_ring_chain 7
 
+# A bus port bit is named plainly, a port that synthesis split is escaped.
+proc scan_port {bus bit} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "$bus\[$bit\]"]
+  if {$port eq "NULL"} {
+    set port [$block findBTerm "$bus\\\[$bit\\\]"]
+  }
+  return $port
+}
+
 # CLOCK DOMAINS
 # Follows a clock net back through clock gates, buffers and inverters to its
 # input port and returns the port name with the number of inversions.
@@ -264,8 +274,8 @@ set scan_removed 0
 set chain_wires {}
 for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
   set chain_flops [lindex $scan_chains $chain]
-  set scan_in [$scan_block findBTerm "scan_in\\\[$chain\\\]"]
-  set scan_out [$scan_block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [scan_port scan_in $chain]
+  set scan_out [scan_port scan_out $chain]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     error "scan stitch: no scan ports for chain $chain"
   }
@@ -320,7 +330,7 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
 # Reads the stitched chains back from the database.
 for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
   set chain_flops [lindex $scan_chains $chain]
-  set expected [[$scan_block findBTerm "scan_in\\\[$chain\\\]"] getNet]
+  set expected [[scan_port scan_in $chain] getNet]
   foreach flop $chain_flops {
     set inst [lindex $flop 0]
     if {[[$inst findITerm SI] getNet] ne $expected} {

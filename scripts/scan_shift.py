@@ -144,6 +144,7 @@ def read_netlist(path):
         take("id", "module")
         module = take("id")
         ports = []
+        buses = {}
         instances = []
         assigns = []
         take("sym", "(")
@@ -168,6 +169,7 @@ def read_netlist(path):
                     name = take("id")
                     if word != "wire":
                         if width:
+                            buses[name] = (word, width)
                             step = 1 if width[0] >= width[1] else -1
                             for bit in range(width[0], width[1] + step, step):
                                 ports.append((f"{name}[{bit}]", word))
@@ -201,7 +203,7 @@ def read_netlist(path):
                 take("sym", ";")
                 instances.append((master, name, pins))
         take("id", "endmodule")
-        modules[module] = {"ports": ports, "instances": instances, "assigns": assigns}
+        modules[module] = {"ports": ports, "buses": buses, "instances": instances, "assigns": assigns}
     if len(modules) != 1:
         raise ScanError(f"{path}: expected one flat module, found {len(modules)}")
     top = next(iter(modules))
@@ -610,7 +612,20 @@ def write_bench(build, top, netlist, chains, cycles, pattern_path, holds):
               "  integer cycle;",
               f"  {top} dut ("]
     connections = []
+    buses = netlist.get("buses", {})
+    # A port declared as a bus is connected whole, a split one bit by bit.
+    for bus, (direction, (high, low)) in buses.items():
+        if bus in ("scan_in", "scan_out"):
+            connections.append(f"    .{bus}({bus})")
+        elif direction == "input":
+            bits = ", ".join(f"1'b{holds.get(f'{bus}[{bit}]', 0)}"
+                             for bit in range(high, low - 1, -1))
+            connections.append(f"    .{bus}({{{bits}}})")
+        else:
+            connections.append(f"    .{bus}()")
     for name, direction in netlist["ports"]:
+        if re.fullmatch(r"(\w+)\[\d+\]", name) and name.split("[")[0] in buses:
+            continue
         escaped = "\\" + name + " "
         bus = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
         if bus:
