@@ -170,7 +170,7 @@ def read_netlist(path):
                     if word != "wire":
                         if width:
                             buses[name] = (word, width)
-                            step = 1 if width[0] >= width[1] else -1
+                            step = -1 if width[0] >= width[1] else 1
                             for bit in range(width[0], width[1] + step, step):
                                 ports.append((f"{name}[{bit}]", word))
                         else:
@@ -538,6 +538,23 @@ class Connectivity:
         table = [evaluate(function, {pin: bit}) for bit in (0, 1)]
         return {(0, 1): 0, (1, 0): 1}.get(tuple(table))
 
+    def buffered(self, net):
+        """Nets that carry a net's own value through buffers and inverter pairs."""
+        reached = set()
+        pending = [(self.find(net), 0)]
+        while pending:
+            current, inversions = pending.pop()
+            if (current, inversions % 2) in reached:
+                continue
+            reached.add((current, inversions % 2))
+            for name, pin in self.loads.get(current, []):
+                master, pins = self.instances[name]
+                kind = self.buffer_kind(master)
+                output = pins.get(self.models[master].outputs[0]) if kind is not None else None
+                if output is not None:
+                    pending.append((self.find(output), inversions + kind))
+        return {current for current, parity in reached if parity == 0}
+
     def successors(self, net):
         """Scan inputs and output ports reached from a net through buffers and inverters."""
         found = []
@@ -569,6 +586,8 @@ def trace_chain(connectivity, chain, flops):
     on the wires between flops)."""
     net = f"scan_in[{chain}]"
     inversions = 0
+    # Placement buffers scan_en, so SE may hang on any net that carries it.
+    scan_enable_nets = connectivity.buffered("scan_en")
     for position, expected in enumerate(flops):
         found, _ = connectivity.successors(net)
         if len(found) != 1:
@@ -579,7 +598,7 @@ def trace_chain(connectivity, chain, flops):
             return f"position {position} is {name}, the chain file has {expected}", inversions
         master, pins = connectivity.instances[name]
         pin = connectivity.models[master].scan[0]
-        if pins.get("SE") is None or connectivity.find(pins["SE"]) != connectivity.find("scan_en"):
+        if pins.get("SE") is None or connectivity.find(pins["SE"]) not in scan_enable_nets:
             return f"{name} SE is not on scan_en", inversions
         inversions += path
         net = pins.get(pin)
