@@ -58,3 +58,21 @@ Runs
      - not run
      - not run
      - 21,987 um2 placed (56%)
+   * - route-1
+     - cc4b07f
+     - routed (trial, pins over the die edge)
+     - -6.0
+     - -6.0
+     - -10.0 ps at FF
+     - 0
+     - 0 router violations
+     - 84,791 cells, 57.1%
+   * - route-2
+     - 1310098
+     - routed, GDS, whole sign-off
+     - -25.4
+     - -100.3
+     - -4.8 ps at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 84,697 cells, 57.1%
