@@ -44,13 +44,16 @@ The flow of commit 1310098 (pins inside the die, north pins on M5) with the stag
 
 Global route ended with no overflow. Detailed routing took 48.9 min on 9 threads and ended with 0 router violations and 755 mm of wire on M2 to M7. Routing and GDS from the tree on took 55 min.
 
-``signoff run signoff/ec_engine.toml --record`` ran whole, in every mode at SS, TT and FF:
+``signoff run signoff/ec_engine.toml --record`` ran whole, in every mode at SS, TT and FF, in 19 minutes. It wrote ``runs/signoff.csv``, the figures that its record check compares later. The pending rows were then brought in line with the result:
 
 ::
 
     PASS  lock, size, design, bench, coverage, mutants, constrained, exceptions, sdc
+    PASS  goals                        stripe cycles 1005.3, parity latency 7
     FAIL  antenna, structure, crossings, equiv, grid, lvs, placement, macros,
-          parasitics, corners, drc     (each only on a stale pending row: nothing fails under it)
+          parasitics, corners, drc, routing
+                                       (each only on a stale pending row: nothing fails under it)
+    FAIL  record                       first recording (stale pending row); runs/signoff.csv written
     OPEN  gatesim, power, ir           the final netlist lacks the RTL's bus ports
     OPEN  electrical                   119 pins over the 0.32 ns slew limit at SS, worst 0.379 ns
     OPEN  slack                        setup/func/SS -25.4 ps, 20 of 19,031 endpoints (lane products);
@@ -59,7 +62,7 @@ Global route ended with no overflow. Detailed routing took 48.9 min on 9 threads
     OPEN  rtl                          the 8 bits of u_stripe_buffer.bank_addr[1] are named
                                        bank_addr[0][10..17] in the netlist; equiv passes
 
-DRC ran the kit's deck on 85 of the die's 425 windows and found nothing beyond the 16 rule classes that stock blocks break too. LVS traced the GDS's metal and vias to the cells' pins, with the SRAMs taken as their LEF pins, since ASAP7 has no LVS deck and the fakeram no layout.
+The routing check found no open, short or rule marker and no wire or pin outside the die. DRC ran the kit's deck on 85 of the die's 425 windows and found nothing beyond the 16 rule classes that stock blocks break too. LVS traced the GDS's metal and vias to the cells' pins, with the SRAMs taken as their LEF pins, since ASAP7 has no LVS deck and the fakeram no layout.
 
 The project's layout check passed keep-out (cells and M1 to M4 wiring), signal layers (nothing above M7), supply layers, utilization (57.1%), SLVT share (2.6%) and hold-buffer share (2.0%), and failed the clock budgets: skew 150.0 ps at SS against 60 ps, insertion 464.1 ps against 350 ps.
 
