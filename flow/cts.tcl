@@ -34,6 +34,17 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# CLOCK PORT BUFFER
+# The port's BUFx2 driving cell is slow into the wire to the tree's root. A
+# BUFx16f at the pin takes over that wire, which brought every register's
+# clock about 26 ps earlier at SS.
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk] -location [list $x $y] \
+  -buffer_name clkbuf_port -net_name clknet_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -123,9 +134,9 @@ report_ram_clocks cts_tree
 
 # SETUP REPAIR
 # First without SLVT, then with it for what is left, so that SLVT goes only
-# where sizing and buffering in LVT and RVT fall short. The worst paths are
-# in the RTL's scheduler and drain, where repair stalls after a few hundred
-# moves, so each round is capped.
+# where sizing and buffering in LVT and RVT fall short. On paths that it
+# cannot close, repair stalls after a few hundred moves, so each round is
+# capped.
 set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL

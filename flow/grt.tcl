@@ -35,14 +35,16 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-# Setup as after the tree, first without SLVT, each round capped.
+# Setup as after the tree, first without SLVT, each round capped. From here
+# to the extracted layout, worst setup slack fell by 6 ps and worst hold
+# slack by 15 ps on one run, so the margins cover that much.
 set_dont_use *_ASAP7_75t_SL
-repair_timing -setup -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 10 -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
-repair_timing -setup -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 10 -max_iterations 300 -verbose
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 global_route -start_incremental

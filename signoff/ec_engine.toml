@@ -10,6 +10,12 @@ gds = "build/flow/6_final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# The requirements take each SRAM as 3 mW for the supply drop. The figure is
+# added to what the SRAM's Liberty view gives at the workload's activity, so
+# the drop is judged with at least 3 mW in each bank.
+[power]
+macro_mw.fakeram_256x128 = 3.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
