@@ -45,4 +45,5 @@ clean:
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
 -include scripts/checks.mk

@@ -122,3 +122,7 @@ The flow runs from synthesis to placement today, and most of the views are not p
      - available: ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``, each reading the common ``engine.sdc``
 
 The SDC files are for the macro's own runs. ``func.sdc`` takes its port budgets from the procedure ``at_mean_arrival`` of the installed sign-off command, so a chip flow that reads it needs that installation. Build outputs are not kept in the repository, and ``make`` rebuilds them from a checkout.
+
+``make views`` collects the views of the final layout in ``HANDOFF_DIR`` (by default ``views`` in the flow folder). These are the GDS, the LEF abstract, the netlist, the DEF, the SPEF, the functional SDC written out flat with propagated clocks, and a Liberty timing model for each of SS, FF and TT. The LEF covers M1 to M7 over the whole die and leaves M8 and M9 to the supply pins.
+
+Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. The clock ports have no driving cell while a model is written, since the model would count that cell's delay into every arc (50 ps on ``clk`` at SS). The target ends with ``scripts/check_views.py``, which checks the views against the DEF.
