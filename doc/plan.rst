@@ -295,6 +295,16 @@ RTL freeze
 
 We froze the RTL at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The script stops when a later netlist fills the frozen core to more than 1.5 points off 53%, since the outline would then have to be derived again.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``bank_addr`` in ``stripe_buffer`` is a packed array
+     - The whole sign-off run of route-2 failed the RTL compare on the eight bits of ``bank_addr[1]``. Synthesis had mapped the unpacked array as a memory of two 32-bit words, so its flops were named ``bank_addr[0][0..31]`` and ``bank_addr[1][0..31]`` and paired with the wrong RTL bits. As a packed array it keeps one flop per bit under the RTL's own index. The netlist's flop count is unchanged (8,942).
+
 The derivation sums the footprints of all instances of the synthesized netlist and divides by 0.53. The core height is the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width is 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side.
 
 .. list-table::

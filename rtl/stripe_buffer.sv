@@ -17,7 +17,7 @@ module stripe_buffer (
 
   logic [7:0]   bank_ce;
   logic [7:0]   bank_we;
-  logic [7:0]   bank_addr [8];
+  logic [7:0][7:0] bank_addr;
   logic [127:0] write_data;
   logic [127:0] bank_rdata [8];
   logic [2:0]   read_bank_d1 [2];
