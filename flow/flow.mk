@@ -19,6 +19,26 @@ export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILI
 FLOW_RUN = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
+# CONTENT STAMPS
+# A stage depends on stamps of its committed inputs rather than on the files.
+# A stamp holds the file's hash and is rewritten only when the hash changes,
+# which keeps a fresh checkout from rerunning the flow. A new stamp takes the
+# file's date to keep the date order of a flow folder made before stamps.
+STAMP_DIR = $(FLOW_DIR)/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+STAMP_UPDATE = mkdir -p $(@D) && sha256sum $< > $@.tmp && \
+  if cmp -s $@ $@.tmp; then rm $@.tmp; \
+  else { [ -f $@ ] || touch -r $< $@.tmp; } && mv $@.tmp $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# The stamp is written while make expands the recipe, which leaves an empty
+# command. With the + mark, make -n and -q refresh stamps the same way and
+# read their dates again instead of taking every stage as out of date.
+$(STAMP_DIR)/%.sha256: % FORCE
+	+$(shell $(STAMP_UPDATE))$(if $(filter 0,$(.SHELLSTATUS)),,$(error cannot stamp $<))
+
 .PHONY: synth floorplan pdn place
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -26,18 +46,19 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 
-$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl
+$(FLOW_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) flow/synth.tcl)
 	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	RTL_FILES="$(RTL_FILES)" TOP=$(DESIGN_TOP) \
 	  yosys -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/setup.tcl
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/floorplan.tcl -log $(FLOW_DIR)/logs/2_floorplan.log
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/pdn.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/pdn.tcl -log $(FLOW_DIR)/logs/3_pdn.log
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb \
+  $(call stamp,flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/place.tcl -log $(FLOW_DIR)/logs/4_place.log
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/4_place.log || { rm -f $@; exit 1; }
 
@@ -46,7 +67,7 @@ $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl
 .PHONY: picture
 picture: $(FLOW_DIR)/4_place.png
 
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl flow/picture.py
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(call stamp,flow/picture.tcl flow/picture.py)
 	PICTURE_DB=$< PICTURE_BOXES=$(FLOW_DIR)/$*.boxes \
 	  openroad -no_init -no_splash -exit -threads 1 flow/picture.tcl -log $(FLOW_DIR)/logs/$*_picture.log
 	$${PYTHON_EXE:-python3} flow/picture.py $(FLOW_DIR)/$*.boxes $@

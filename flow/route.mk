@@ -4,29 +4,38 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(call stamp,flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/cts.tcl -log $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb flow/grt.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/grt.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/grt.tcl -log $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl flow/setup.tcl
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call stamp,flow/route.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/route.tcl -log $(FLOW_DIR)/logs/5_2_route.log || { rm -f $@; exit 1; }
 
+# The ECO stage repairs slew, setup and hold on the extracted routed layout
+# and routes the changed nets again. eco_extract.tcl writes 5_2_route.spef.
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb \
+  $(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+	$(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_3_extract.log || { rm -f $@; exit 1; }
+	$(FLOW_RUN) flow/eco.tcl -log $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
+
 # finish.tcl also writes 6_final.def, 6_final.v, 6_final_physical.v and 6_final.spef.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/finish.tcl -log $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(call stamp,flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 || { cat $(FLOW_DIR)/logs/6_gds.log; rm -f $@; exit 1; }

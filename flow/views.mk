@@ -27,13 +27,13 @@ $(addprefix $(VIEW_STEM).,v def spef): $(VIEW_STEM).%: $(FLOW_DIR)/6_final.odb
 	mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_final.$* $@ || { rm -f $@; exit 1; }
 
-$(VIEW_STEM).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+$(VIEW_STEM).lef: $(FLOW_DIR)/6_final.odb $(call stamp,flow/views.tcl)
 	$(call VIEW_RUN,lef) || { rm -f $@; exit 1; }
 
-$(VIEW_STEM).sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+$(VIEW_STEM).sdc: $(FLOW_DIR)/6_final.odb $(call stamp,flow/views.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(call VIEW_RUN,sdc) || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(HANDOFF_DIR)/logs/sdc.log || { rm -f $@; exit 1; }
 
-$(VIEW_STEM)_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(wildcard constraints/*.sdc)
+$(VIEW_STEM)_%.lib: $(FLOW_DIR)/6_final.odb $(call stamp,flow/views.tcl $(wildcard constraints/*.sdc))
 	$(call VIEW_RUN,$*) || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(HANDOFF_DIR)/logs/$*.log || { rm -f $@; exit 1; }

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $flow_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $base_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# EXTRACTED PARASITICS
+# Both corners take the routed layout's parasitics. Nets that the repair
+# changes are estimated from their incremental global routes.
+read_spef -corner SS $flow_dir/5_2_route.spef
+read_spef -corner FF $flow_dir/5_2_route.spef
+report_stage eco_start
+
+# Each net's pins, with their cells' masters and places, to find the nets
+# whose wires the edits invalidate.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc inst_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+set signatures_before [net_signatures]
+set masters_before [inst_masters]
+
+# REPAIR
+# Slew and capacitance first, then setup at SS and hold at FF, with a small
+# margin for the change from these estimates to the extracted wires.
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+set_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $base_dont_use
+repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+set_dont_use *_ASAP7_75t_SL
+repair_timing -hold -hold_margin 5 -verbose
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $base_dont_use
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so only new and resized cells
+# move and the fewest routed nets are opened.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTED NETS
+# A net whose pins, cells or places changed loses its wires, and the
+# detailed router routes it again from its new guides.
+set signatures_after [net_signatures]
+set opened 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+  set net [[ord::get_db_block] findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr opened
+  }
+}
+set added [expr {[dict size [inst_masters]] - [dict size $masters_before]}]
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_connect
+report_stage eco
+
+# DETAILED ROUTE
+set start [clock seconds]
+detailed_route \
+  -output_drc $report_dir/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+# REPORTS
+set handle [open $report_dir/eco_drc.rpt r]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+set report [open $report_dir/eco.txt a]
+puts $report [format "cells added      %d" $added]
+puts $report [format "nets rerouted    %d" $opened]
+puts $report [format "detailed route   %.1f min on %d threads" $minutes $::env(THREADS)]
+puts $report "drc violations   $violations"
+close $report
+if {$violations > 0} {
+  error "$violations routing violations after the ECO"
+}
+
+write_db $flow_dir/5_3_eco.odb

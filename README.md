@@ -59,3 +59,5 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make signoff` | the whole sign-off run and the project's own checks on the final views |
 
 `build/` is kept out of the repository; a link to a cache folder serves.
+
+A stage reruns when the content of one of its inputs changes, not its date. Every RTL file, flow script and constraint file that a stage reads has a stamp under `build/flow/stamps` holding its SHA-256 hash, and the stamp is rewritten only when the hash differs. A fresh checkout next to a kept build folder therefore reruns nothing, and `make -n` lists only the stages that would run. The stages' own outputs are still compared by date, so a stage that reruns takes the later stages with it.
