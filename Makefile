@@ -27,8 +27,9 @@ early: place
 	signoff run $(CONFIG) --early build/flow/4_place.odb --out build/signoff/early
 
 # The whole sign-off rebuilds the layout if needed, then runs the command and
-# the project's own checks on the final views. Every step runs even when an
-# earlier one fails, and the target fails if any did.
+# the project's own checks on the final views, and writes the hand-off views.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
 signoff: build/flow/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff/full || status=1; \
@@ -38,6 +39,7 @@ signoff: build/flow/6_final.gds
 	  --chain-file build/flow/reports/scan_chains.txt --out build/checks/xcheck_final || status=1; \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py build/flow/6_final.v \
 	  build/flow/reports/scan_chains.txt build/checks/scan_shift || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

@@ -55,8 +55,9 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make check-floorplan` | the project's check of the placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make picture` | the placed layout picture, flops coloured by unit |
-| `make gds` | clock tree, global and detailed routing, fill, final views and GDS under `build/flow` |
-| `make signoff` | the whole sign-off run and the project's own checks on the final views |
+| `make gds` | clock tree, global and detailed routing, the ECO stage, fill, final views and GDS under `build/flow` |
+| `make views` | hand-off views (GDS, LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC) under `build/flow/views` |
+| `make signoff` | the whole sign-off run, the project's own checks on the final views, and the hand-off views |
 
 `build/` is kept out of the repository; a link to a cache folder serves.
 
