@@ -44,13 +44,35 @@ proc inst_masters {} {
   return $masters
 }
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set signatures_before [net_signatures]
 set masters_before [inst_masters]
+
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# A leaf net that reaches a register far from its other sinks can leave that
+# clock pin over the 60 ps limit at TT. Each clock pin over 50 ps at SS gets a
+# buffer halfway along the wire from its leaf driver, which quarters the
+# wire's delay on both halves.
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 50.0} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set sink_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set x [expr {([$sink_box xMin] + [$sink_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
+  set y [expr {([$sink_box yMin] + [$sink_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
+  incr clock_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers
+}
 
 # REPAIR
 # Slew and capacitance first, then setup at SS and hold at FF, with a small
 # margin for the change from these estimates to the extracted wires.
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
@@ -116,6 +138,7 @@ set violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
+puts $report [format "clock buffers    %d" $clock_buffers]
 puts $report [format "nets rerouted    %d" $opened]
 puts $report [format "detailed route   %.1f min on %d threads" $minutes $::env(THREADS)]
 puts $report "drc violations   $violations"
