@@ -121,30 +121,10 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 global_connect
 report_stage eco
 
-# DETAILED ROUTE
-set start [clock seconds]
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
-set minutes [expr {([clock seconds] - $start) / 60.0}]
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-
-# REPORTS
-set handle [open $report_dir/eco_drc.rpt r]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
 set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
 puts $report [format "clock buffers    %d" $clock_buffers]
 puts $report [format "nets rerouted    %d" $opened]
-puts $report [format "detailed route   %.1f min on %d threads" $minutes $::env(THREADS)]
-puts $report "drc violations   $violations"
 close $report
-if {$violations > 0} {
-  error "$violations routing violations after the ECO"
-}
 
-write_db $flow_dir/5_3_eco.odb
+write_db $flow_dir/5_3_eco_place.odb

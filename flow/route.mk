@@ -24,13 +24,17 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/grt.tcl flow/se
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call stamp,flow/route.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/route.tcl -log $(FLOW_DIR)/logs/5_2_route.log || { rm -f $@; exit 1; }
 
-# The ECO stage repairs slew, setup and hold on the extracted routed layout
-# and routes the changed nets again. eco_extract.tcl writes 5_2_route.spef.
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb \
+# The ECO stage repairs slew, setup and hold on the extracted routed layout,
+# then routes the changed nets again in a session of its own.
+# eco_extract.tcl writes 5_2_route.spef.
+$(FLOW_DIR)/5_3_eco_place.odb: $(FLOW_DIR)/5_2_route.odb \
   $(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_3_extract.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco.tcl -log $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_route.tcl flow/setup.tcl)
+	$(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_3_eco_route.log || { rm -f $@; exit 1; }
 
 # finish.tcl also writes 6_final.def, 6_final.v, 6_final_physical.v and 6_final.spef.
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
