@@ -101,28 +101,28 @@ The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapa
 Hand-off views
 --------------
 
-The flow runs from synthesis to placement today, and most of the views are not produced yet. The latest layout is the placement database of run trial-1.
+``make views`` writes the views of the final layout into ``build/flow/views`` and checks them against the DEF. ``make signoff`` runs it after the sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - state
-   * - GDS
-     - not produced, because the flow stops at placement
+     - file
+   * - layout
+     - ``ec_engine.gds``, ``ec_engine.def``
    * - LEF abstract
-     - not produced, because the flow has no abstract step yet
-   * - Liberty timing model
-     - not produced
+     - ``ec_engine.lef``
+   * - Liberty timing models
+     - ``ec_engine_SS.lib``, ``ec_engine_FF.lib``, ``ec_engine_TT.lib``
    * - netlist
-     - only the synthesized netlist, before scan and placement (``make synth``)
-   * - SPEF
-     - not produced, because the flow does not route yet
-   * - SDC by mode
-     - available: ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``, each reading the common ``engine.sdc``
+     - ``ec_engine.v`` (without fill and tap cells)
+   * - parasitics
+     - ``ec_engine.spef``
+   * - constraints
+     - ``ec_engine.sdc`` (functional mode, flat, clocks propagated), and ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc`` by mode
 
 The SDC files are for the macro's own runs. ``func.sdc`` takes its port budgets from the procedure ``at_mean_arrival`` of the installed sign-off command, so a chip flow that reads it needs that installation. Build outputs are not kept in the repository, and ``make`` rebuilds them from a checkout.
 
-``make views`` collects the views of the final layout in ``HANDOFF_DIR`` (by default ``views`` in the flow folder). These are the GDS, the LEF abstract, the netlist, the DEF, the SPEF, the functional SDC written out flat with propagated clocks, and a Liberty timing model for each of SS, FF and TT. The LEF covers M1 to M7 over the whole die and leaves M8 and M9 to the supply pins.
+The LEF covers M1 to M7 over the whole die and leaves M8 and M9 to the supply pins, whose straps are the block's ``VDD`` and ``VSS`` pins.
 
 Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. The clock ports have no driving cell while a model is written, since the model would count that cell's delay into every arc (50 ps on ``clk`` at SS). The target ends with ``scripts/check_views.py``, which checks the views against the DEF.

@@ -364,7 +364,7 @@ The block has one supply domain (``VDD``, ``VSS``). Signals route on M1 to M7, a
      - core straps, also onto the SRAM M4 supply pins
      - 0.12
      - 0.072
-     - 5.4
+     - 1.8
      - 0.3
    * - M6
      - core straps
@@ -376,18 +376,20 @@ The block has one supply domain (``VDD``, ``VSS``). Signals route on M1 to M7, a
      - straps
      - 0.544
      - 0.128
-     - 10.8
+     - 5.4
      - 2.0
    * - M8, M9
      - top grid, block supply pins
      - 1.6
      - 0.4
-     - 21.6
+     - 10.8
      - 4.0
 
 Vias join M1 to M2, M2 to M5, and each layer from M5 up to the next. The M6 to M7 and M8 to M9 via arrays use cut pitches of 0.078 um and 0.114 um, wider than the tool's default, because the default arrays break the V6 spacing rule and the M8 to M9 rules in the GDS. Each SRAM has a 2 um halo, and the M5 straps that cross it connect to its M4 supply pins.
 
-The static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload run's activity. This is the block's own share, and the chip's drop comes on top. It has not been measured, because there is no routed database yet.
+The static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload run's activity. This is the block's own share, and the chip's drop comes on top.
+
+The pitches come from the drop of run route-2, whose grid had M5 pairs every 5.4 um, M7 every 10.8 um and M8 and M9 every 21.6 um. The flow's own analysis (SS, the timer's default activity) read 41.8 mV on VDD, 6.6% of 0.63 V. The drop was small over most of the core and peaked over a cluster of XOR gates in the multiply lanes. With the resistance of one group of layers set near zero in turn, the M1 and M2 rails and their short stacks up to M5 carried most of the peak, the M5 to M7 straps about a third of it, and M8 and M9 almost nothing. Rail drop falls with the square of the distance between stacks, so the M5 pairs are three times as dense. At global route M5 had used 17% of its tracks and M7 3%, so the denser M5 and M7 straps (27% and 26% of their tracks) leave room for signals. M8 and M9 carry no signals and are doubled as well, which feeds M7 more often. On the placed netlist the flow's analysis went from 34.2 mV to 13.1 mV on VDD and from 36.1 mV to 15.3 mV on VSS with the M5 and M8/M9 changes alone. Sign-off's figure at the workload's activity is in the runs table.
 
 Timing budgets
 --------------
