@@ -796,6 +796,38 @@ module ec_engine_tb;
     run_case("mixed_m");
   endtask
 
+  // One ring access with a short core reset placed delay_ps after the edge that takes it,
+  // or for a negative delay, ahead of that edge
+  task automatic access_across_reset(bit write, logic [15:0] addr, logic [31:0] value, int delay_ps,
+                                     output logic [1:0] status, output logic [31:0] read_data);
+    @(posedge ring_clk);
+    fork
+      begin
+        if (delay_ps < 0)
+          repeat (2) @(posedge ring_clk);
+        ring_access(write, addr, value, status, read_data);
+      end
+      begin
+        // from the edge that takes the request, which is three ring cycles on for a reset
+        // ahead of it, since the node is idle
+        #0.05;
+        if (delay_ps < 0)
+          #((15000 + delay_ps) * 1ps);
+        else begin
+          do
+            @(posedge ring_clk);
+          while (!(ring_in_valid && ring_in_ready));
+          #(delay_ps * 1ps);
+        end
+        rst_n = 1'b0;
+        mon_enable = 1'b0;
+        driver_run = 1'b0;
+        repeat (3) @(posedge clk);
+        #0.13 rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic test_core_reset();
     logic [1:0]  status;
     logic [31:0] data;
@@ -836,36 +868,32 @@ module ec_engine_tb;
       wait_outputs("sweep stripe");
       ring_read_expect(A_COUNTER + 16'd4, 32'd1, "STRIPES_DONE before the sweep");
       delay_ps = step < 6 ? -1000 - step * 2000 : 500 + (step - 6) * 4400;
-      @(posedge ring_clk);
-      fork
-        begin
-          if (delay_ps < 0)
-            repeat (2) @(posedge ring_clk);
-          ring_access(1'b0, A_COUNTER + 16'd4, 32'd0, status, data);
-        end
-        begin
-          // from the edge that takes the request, which is three ring cycles on for a reset
-          // ahead of it, since the node is idle
-          #0.05;
-          if (delay_ps < 0)
-            #((15000 + delay_ps) * 1ps);
-          else begin
-            do
-              @(posedge ring_clk);
-            while (!(ring_in_valid && ring_in_ready));
-            #(delay_ps * 1ps);
-          end
-          rst_n = 1'b0;
-          mon_enable = 1'b0;
-          driver_run = 1'b0;
-          repeat (3) @(posedge clk);
-          #0.13 rst_n = 1'b1;
-        end
-      join
+      access_across_reset(1'b0, A_COUNTER + 16'd4, 32'd0, delay_ps, status, data);
       if (!(status == ST_OK && data == 32'd1) && !(status == ST_RESET && data == 32'd0))
         fail($sformatf("read swept by a core reset (%0d ps) gave status %0d data %08h",
                        delay_ps, status, data));
       repeat (40) @(posedge clk);
+    end
+
+    // reset swept across a profile word write
+    // A write answered RESET may still take effect after the reset, so its own flag may
+    // be set. One answered OK was done before the reset, which clears its flag again.
+    for (int step = 0; step < 14; step++) begin
+      logic [1:0]  flags_status;
+      logic [31:0] flags;
+      logic [31:0] allowed;
+      core_reset(5);
+      repeat (200) @(posedge clk);
+      delay_ps = 1000 + step * 2000;
+      access_across_reset(1'b1, 16'h132, 32'h5A5A_0F0F, delay_ps, status, data);
+      repeat (200) @(posedge clk);
+      ring_access(1'b0, 16'h13F, 32'd0, flags_status, flags);
+      allowed = status == ST_RESET ? 32'h0000_0004 : 32'd0;     // flag of word 2 alone
+      if (status != ST_OK && status != ST_RESET)
+        fail($sformatf("write swept by a core reset (%0d ps) gave status %0d", delay_ps, status));
+      else if (flags_status != ST_OK || (flags & ~allowed) != 32'd0)
+        fail($sformatf("write swept by a core reset (%0d ps) answered %0d, then PROFILE_COMMIT[3] gave status %0d data %08h",
+                       delay_ps, status, flags_status, flags));
     end
 
     // partial profile across a core reset
