@@ -418,6 +418,8 @@ Port budgets count from the mean clock arrival at the block's registers. The res
 
 Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops and clock buffers are LVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
 
+The tree of ``clk`` has two budgets of our own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
+
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
 Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12, which an ECO on the routed database is to close.
