@@ -28,11 +28,12 @@ early: place
 
 # The whole sign-off rebuilds the layout if needed, then runs the command and
 # the project's own checks on the final views, and writes the hand-off views.
+# The run renews runs/signoff.csv, which is committed with the run's record.
 # Every step runs even when an earlier one fails, and the target fails if any
 # did.
 signoff: build/flow/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) --record --out build/signoff/full || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	PLATFORM_DIR=$(PLATFORM_DIR) scripts/xcheck build/flow/6_final.v \
