@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $flow_dir/5_3_eco.odb
+read_db $flow_dir/$::env(FINISH_INPUT)
 
 # FILL
 # Plain fillers only, since decap placed after routing can break spacing to

@@ -36,8 +36,14 @@ $(FLOW_DIR)/5_3_eco_place.odb: $(FLOW_DIR)/5_2_route.odb \
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_route.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_3_eco_route.log || { rm -f $@; exit 1; }
 
+# ECO=0 finishes the routed database as it is, without the ECO stage. Make
+# compares dates only, so remove 6_final.odb when switching.
+ECO ?= 1
+FINISH_INPUT = $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
+export FINISH_INPUT
+
 # finish.tcl also writes 6_final.def, 6_final.v, 6_final_physical.v and 6_final.spef.
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(call stamp,flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/$(FINISH_INPUT) $(call stamp,flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/finish.tcl -log $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/6_final.log || { rm -f $@; exit 1; }
 
