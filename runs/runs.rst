@@ -76,3 +76,12 @@ Runs
      - 0
      - 0 router violations, DRC pass
      - 84,697 cells, 57.1%
+   * - route-3
+     - 8ad26e9
+     - routed, GDS, whole sign-off from a clean checkout (ECO stage stopped, finished without it)
+     - +9.2
+     - 0
+     - -3.2 ps at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 87,166 cells, 57.5%
