@@ -37,7 +37,7 @@ Figures name the records under `runs/`. Open items are listed in `signoff/pendin
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes with the hand-off views (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage and mutants in CI, constraints for the three modes and for the flow, and the flow from synthesis through scan, placement, clock tree, routing, an ECO stage, fill, GDS and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC). CI runs the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: hold at FF and the slew limit, which the ECO stage repairs on its estimate but whose detailed route stops on a pin without an access point (route-3 was finished with `make signoff ECO=0`), the four gate-level runs, and the clock tree's own skew and insertion budgets.
+Open: hold at FF and the slew limit, which the ECO stage repairs on its estimate but whose detailed route stops on a pin without an access point (route-3 was finished without it, and `make` leaves the stage out unless `ECO=1` is given), the four gate-level runs, and the clock tree's own skew and insertion budgets.
 
 ## Tools
 
@@ -56,9 +56,9 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make check-floorplan` | the project's check of the placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make picture` | the placed layout picture, flops coloured by unit |
-| `make gds` | clock tree, global and detailed routing, the ECO stage, fill, final views and GDS under `build/flow` |
+| `make gds` | clock tree, global and detailed routing, fill, final views and GDS under `build/flow` (`ECO=1` adds the ECO stage) |
 | `make views` | hand-off views (GDS, LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC) under `build/flow/views` |
-| `make signoff` | the whole sign-off run, the project's own checks on the final views, and the hand-off views (`ECO=0` finishes the routed database without the ECO stage) |
+| `make signoff` | the whole sign-off run, the project's own checks on the final views, and the hand-off views (`ECO=1` finishes after the ECO stage, whose detailed route still stops on DRT-1231) |
 
 `build/` is kept out of the repository; a link to a cache folder serves.
 
