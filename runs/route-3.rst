@@ -77,6 +77,6 @@ Figures of the run: power 80.5 mW at TT on the workload (SRAMs 48.0 mW with 3 mW
 
 The gate-level failures are new information, since route-2's netlists could not run. All four runs use the register ring, and their messages are ring responses that do not match their requests, a flit lost after a ring reset and stray flits. The RTL runs start from zeros, and the gate-level runs start from random or all-ones states, so some state on the ring side that a reset does not clear reaches the ring ports. It has not been traced yet.
 
-The project's layout check passed keep-out, signal and supply layers, utilization (57.5%), SLVT share (3.0%) and hold-buffer share (3.8%, 6 buffers on SRAM inputs), and failed the clock budgets: skew 86.9 ps at SS against 60 ps and insertion 407.9 ps against 350 ps. The late tail is about 1% of the registers, lane input flops placed in the SRAM channels whose leaf buffers sit at the end of long wires (80 ps through the leaf stage against about 30 ps elsewhere). The floorplan and scan check passed.
+The project's layout check passed keep-out, signal and supply layers, utilization (57.5%), SLVT share (3.0%) and hold-buffer share (3.8%, 6 buffers on SRAM inputs), and failed the clock budgets: skew 86.9 ps at SS against 60 ps and insertion 407.9 ps against 350 ps. The late tail is about 1% of the registers, lane input flops placed in the SRAM channels whose leaf buffers sit at the end of long wires (80 ps through the leaf stage against about 30 ps elsewhere). The floorplan and scan check passed. The four-state Icarus run of the final netlist found no unknown control output or scan output in 2,235 samples after reset. The scan shift simulation pushed a pattern through all eight chains of the final netlist (order and shift correct on each). ``make views`` wrote the LEF, the SS, FF and TT Liberty models, the flat SDC and the copies, and its check passed. ``make signoff`` ended with an error, as it must while sign-off and the layout check fail.
 
 ``units.png`` is the final layout, drawn as the placed pictures are.
