@@ -227,9 +227,11 @@ The figure ``parity_latency_cycles`` counts ``clk`` edges from the one at which 
 
 The latency run measures it on one stripe at k = 4 and m = 4 with ``par_tready`` held high. The testbench holds back the stripe's last host beat, checks that no output that depends on it has left, and then sends it, so exactly one slot is in flight. The run gave 7 (run bench-1).
 
-The testbench drives and watches only the ports, so it cannot see the SRAM read. It counts from the host handshake of the last beat and subtracts a fixed front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). It takes the loading edge as the one before the beat is first seen at the port. The front depth was measured once, with a probe of the bank read requests bound into a scratch copy of the testbench that is not kept in the repository. The probe showed the handshake at edge 1833, the SRAM sample at edge 1838 and row 3 loaded at edge 1845 (run bench-1). The first figure of 9 in that run came from an assumed depth of four edges and from counting the edge at which the beat is first seen.
+The testbench itself drives and watches only the ports, because the sign-off builds of it may not look inside the design. ``tb/run_bench.sh`` adds a read probe (``tb/read_probe.sv``), bound into every ``sram_bank``, which records the time and address of each read as the SRAM samples it on its own clock pin. The latency run then measures the whole interval, from the probe's last read of slot 127 to the edge that loads row m - 1 into the ``par_`` output register. That is the edge before the beat is first seen at the port, since the port is driven straight from the register. The run fails when the interval is over 8 cycles, and with the probe built in it prints the measured interval as the figure.
 
-The figure is only as good as that constant. A change in ``host_rx``, ``ingest``, ``stripe_buffer`` or ``scheduler`` that moves the last read will change the true latency but not the printed figure, and the probe must be repeated after any such change.
+Without the probe, as in sign-off's own runs, the figure still comes from the port. The run counts from the host handshake of the last beat and subtracts a front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). Every probe run measures that depth as well and fails when it is not five, so a change in the front of the pipeline stops ``make bench`` before it can move sign-off's figure unseen. On the current RTL the probe sees the read five edges after the handshake and the row 3 load seven edges after the read.
+
+We checked both failures on scratch copies of the RTL. One register added after the lane products gives 8 cycles, which is still inside the limit, and two give 9, which fails the run. A register on the scheduler's view of ``ctx_slots`` moves the read to six edges after the handshake, which fails the front depth check while the interval stays at 7.
 
 Clocks, resets and test
 -----------------------

@@ -8,6 +8,8 @@ module ec_engine_tb;
   localparam int MAX_RING    = 256;
   localparam int MAX_ERRORS  = 20;
   localparam int IDLE_LIMIT  = 60000;        // clk cycles without any transfer
+  localparam int LATENCY_LIMIT = 8;          // SRAM read to par_ output register
+  localparam int FRONT_DEPTH = 5;            // host handshake to SRAM read at k = 4
 
   localparam logic [1:0] ST_OK    = 2'd0;
   localparam logic [1:0] ST_ERROR = 2'd1;
@@ -261,6 +263,13 @@ module ec_engine_tb;
   longint stripe_end [MAX_DESC];
   longint last_hs_cycle = -1;
   longint appear_cycle = -1;
+  realtime last_hs_at = -1.0;
+  realtime appear_at = -1.0;
+
+  // Written by the read probe (tb/read_probe.sv) where run_bench.sh builds it in. The
+  // sign-off builds leave the probe out, because their bench may not look inside the design.
+  realtime     sram_read_at = -1.0;
+  logic [7:0]  sram_read_addr = 8'd0;
 
   logic [31:0] rs_host = 32'h1234_5671;
   logic [31:0] rs_desc = 32'h0bad_cafe;
@@ -294,6 +303,8 @@ module ec_engine_tb;
       par_hold = 1'b0;
       last_hs_cycle = -1;
       appear_cycle = -1;
+      last_hs_at = -1.0;
+      appear_at = -1.0;
       mon_enable = 1'b1;
       restart = 1'b0;
     end
@@ -321,8 +332,10 @@ module ec_engine_tb;
         fail("host beat taken before its profile was committed");
       if (mon_enable && host_idx >= desc_beats)
         fail($sformatf("host beat %0d taken with %0d descriptors accepted", host_idx, desc_idx));
-      if (host_idx == n_host - 1)
+      if (host_idx == n_host - 1) begin
         last_hs_cycle = cycle;
+        last_hs_at = $realtime;
+      end
       host_idx++;
       idle = 0;
     end
@@ -355,8 +368,10 @@ module ec_engine_tb;
       // parity stream
       if (par_hold && (!par_tvalid || par_now != par_last))
         fail($sformatf("par_ beat %0d changed while stalled", par_idx));
-      if (par_tvalid && par_idx == n_par - 1 && appear_cycle < 0)
+      if (par_tvalid && par_idx == n_par - 1 && appear_cycle < 0) begin
         appear_cycle = cycle;
+        appear_at = $realtime;
+      end
       if (par_tvalid && par_tready) begin
         if (par_idx >= n_par)
           fail($sformatf("extra par_ beat: %s", beat_text(par_now)));
@@ -438,11 +453,14 @@ module ec_engine_tb;
   bit          ring_hold = 1'b0;
   logic [63:0] ring_last;
   realtime     ring_sent_at = 0;
+  bit          ring_powered = 1'b0;
 
+  // Flits before the first ring reset release are dropped. The port flops start in any
+  // state and only enter reset at the third ring_clk edge, so a flit can leave before then.
   always @(posedge ring_clk) begin
     if (ring_check && ring_rst_n && ring_hold && (!ring_out_valid || ring_out_data != ring_last))
       fail("ring_out flit changed while stalled");
-    if (ring_out_valid && ring_out_ready) begin
+    if (ring_powered && ring_out_valid && ring_out_ready) begin
       ring_rx_q.push_back(ring_out_data);
       ring_log.push_back(ring_out_data);
       idle = 0;
@@ -665,6 +683,7 @@ module ec_engine_tb;
     ring_check = 1'b1;
     repeat (10) @(posedge ring_clk);
     #0.7 ring_rst_n = 1'b1;
+    ring_powered = 1'b1;
     rst_n = 1'b1;
     repeat (30) @(posedge clk);
   endtask
@@ -734,12 +753,32 @@ module ec_engine_tb;
     if (last_hs_cycle < 0 || appear_cycle < 0)
       fail("latency: handshake or parity beat not seen");
     else begin
-      // The SRAM read is not visible at the ports. At k = 4 the slot's last read is sampled at the
-      // fifth edge after the host handshake (host_rx, ingest, bank write flops, SRAM write, second
-      // read cycle of the two lanes), and the output register loads one edge before the beat is
-      // first seen here.
+      // The output register loads one edge before the beat is first seen at the port. Without
+      // the probe the SRAM read is taken FRONT_DEPTH edges after the host handshake, which the
+      // probe builds check on every run.
+      int latency = int'(appear_cycle - 1 - last_hs_cycle) - FRONT_DEPTH;
       $display("port to port %0d cycles", appear_cycle - last_hs_cycle);
-      $display("FIGURE parity_latency_cycles %0d", (appear_cycle - 1) - (last_hs_cycle + 5));
+
+      // edges from times, since the probe runs on the SRAM clock pin
+      if ($test$plusargs("read_probe")) begin
+        if (sram_read_at <= last_hs_at || sram_read_addr[6:0] != 7'd127)
+          fail("latency: read probe saw no SRAM read of slot 127 after the held beat");
+        else begin
+          int front = int'((sram_read_at - last_hs_at) / period_ns);
+          latency = int'((appear_at - sram_read_at) / period_ns) - 1;
+          $display("SRAM read of slot 127 at %0.3f ns, %0d edges after the host handshake",
+                   sram_read_at, front);
+          $display("par_ output register loaded %0d edges after the SRAM read", latency);
+          if (front != FRONT_DEPTH)
+            fail($sformatf("latency: SRAM read %0d edges after the host handshake, the port figure assumes %0d",
+                           front, FRONT_DEPTH));
+        end
+      end
+
+      $display("FIGURE parity_latency_cycles %0d", latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency: %0d cycles from the SRAM read to the par_ output register, limit %0d",
+                       latency, LATENCY_LIMIT));
     end
   endtask
 
