@@ -332,16 +332,141 @@ Where requests meet
 Resets
 ------
 
-Each domain has its own reset, synchronized by three flops. Valid and ready flops of the ports leave reset one edge before the logic behind them, and enter it one edge earlier, so that no transfer completes on logic in reset. Everything in flight in a domain is lost at its reset.
+Each domain has its own reset pin, synchronized to its clock by three flops. The second flop resets the valid and ready flops of the ports and the third resets the logic behind them. Every flop resets synchronously, so a reset acts only at edges of its own clock. The port flops enter reset one edge before the logic and leave it one edge earlier, so that no transfer completes on logic in reset. Everything in flight in a domain is lost at its reset. There is no software reset, and no register resets the core.
 
 .. list-table::
    :header-rows: 1
 
-   * - reset
-     - effect
-   * - ``rst_n`` alone
-     - from the third ``clk`` edge after ``rst_n`` falls, ``host_tready``, ``desc_ready``, ``src_tvalid`` and ``par_tvalid`` are low until the port flops leave reset, two edges after ``rst_n`` rises. The queue, stripes, counters, profile valid bits and written flags are cleared. Ring accesses meanwhile return RESET at once, and the ring keeps running.
-   * - ``ring_rst_n`` alone
-     - ``ring_in_ready`` and ``ring_out_valid`` are low. Flits held in the node and a pending bridge request are lost. The core keeps running, and stripes continue.
+   * - step
+     - edge of the domain clock
+   * - port flops cleared, ports low
+     - third edge after the pin falls
+   * - logic cleared
+     - fourth edge after the pin falls
+   * - first normal update of the port flops
+     - third edge after the pin rises
+   * - first normal update of the logic
+     - fourth edge after the pin rises
+
+At power-up every flop starts in an arbitrary state, the synchronizer included. Until the third edge with the pin low, the ports of a domain can therefore show any value, and a valid or ready output (``ring_out_valid`` or ``host_tready``, for example) may be high at any of the first three edges. A neighbour must ignore the ports of a domain until its reset pin has been released. The port flops cannot clear sooner unless the pin reaches logic beyond the first synchronizer stage, which the reset scheme does not allow.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - after ``rst_n`` alone
+     - after ``ring_rst_n`` alone
+   * - ``host_tready``
+     - low from the third ``clk`` edge after the fall. After the release it stays low until a descriptor names a profile that has been committed again
+     - unchanged
+   * - ``desc_ready``
+     - low from the third ``clk`` edge after the fall, high from the third edge after the rise (the queue is empty)
+     - unchanged
+   * - ``src_tvalid``, ``par_tvalid``
+     - low from the third ``clk`` edge after the fall until a new stripe sends
+     - unchanged, and the stripes continue
+   * - data, user, dest and last of ``src_`` and ``par_``
+     - last value held, with no meaning while valid is low
+     - unchanged
+   * - ``ring_in_ready``, ``ring_out_valid``
+     - unchanged, because the ring keeps running. Requests for this node are answered RESET at once
+     - low from the third ``ring_clk`` edge after the fall until the third edge after the rise
+   * - ``ring_out_data``
+     - unchanged
+     - last value held, with no meaning while ``ring_out_valid`` is low
+   * - ``scan_out``
+     - tied low in the RTL, and the last flop of each chain in the layout
+     - as for ``rst_n``
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and register group
+     - after ``rst_n`` alone
+     - after ``ring_rst_n`` alone
+   * - port valid and ready flops of ``host_rx``, ``desc_queue``, ``src_tx`` and the ``drain`` output buffer
+     - cleared by the port reset
+     - kept
+   * - ``host_rx`` buffer and ``desc_queue`` occupancy
+     - empty, and the beats and descriptors held are lost
+     - kept
+   * - ``ingest`` stripe state (active stripe, context valid and slot flags, check, event and forward valid flags)
+     - cleared. The next stripe takes context 0 and starts at bank 0
+     - kept
+   * - ``scheduler`` open slot and read tags, ``gf_lane`` valid flags
+     - cleared
+     - kept
+   * - ``acc_file`` rows, CRC and done flags
+     - cleared, because the reset opens every entry's clock gate
+     - kept
+   * - ``drain`` slot sequence, context release and event flags
+     - cleared
+     - kept
+   * - ``stripe_buffer`` chip enables and write enables
+     - cleared, and the SRAM contents are kept
+     - kept
+   * - ``regs`` error counters
+     - zero
+     - kept
+   * - ``regs`` profile valid bits, written flags and pending word loads
+     - cleared
+     - kept
+   * - ``regs`` profile words (``PROFILE_CONFIG``, ``PROFILE_COEF``)
+     - kept
+     - kept
+   * - ``bridge_core`` handshake (state, ``br_ack``, ``bus_req``)
+     - waits for the request to fall, with the acknowledge and the bus request low
+     - kept. A request that the core half had taken is completed, and the core half then waits for the request to fall
+   * - ``bridge_core`` core reset level (``br_core_reset``)
+     - raised, and held until the ring side returns the seen level
+     - kept
+   * - ``ring_node`` skid buffer and pending flag
+     - kept
+     - cleared, and the flits held are lost
+   * - ``ring_node`` access state, ``br_req`` and ``br_reset_seen``
+     - kept. While the core reset level is seen, requests for this node are answered RESET, a pending one included unless the core had already answered it
+     - idle, with the request and seen levels low
+   * - ``sync_2ff`` and ``reset_sync`` flops
+     - never reset
+     - never reset
+
+Unreset state
+~~~~~~~~~~~~~
+
+We leave the following registers without a reset on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - why this is safe
+   * - data, user, dest and last registers behind a valid flag (``host_rx``, ``desc_queue``, ``src_tx``, ``drain``, ``ingest``, ``scheduler``, ``gf_lane``), and ``head_data``, ``skid_data`` and ``ring_out_data`` in ``ring_node``
+     - They are used only while their valid flag is set, and every valid flag is reset.
+   * - ``ingest`` stripe context fields (base bank, k, m, profile, row, side information)
+     - They are loaded at the stripe start and read only while the context valid flag is set.
+   * - SRAM contents, ``bank_addr``, ``write_data`` and the read bank pipeline in ``stripe_buffer``
+     - A slot is read only after its beat has been written, and the chip enables are reset.
+   * - ``config_value`` and ``coef_value`` in ``regs``
+     - A stripe uses a profile only while its valid bit is set, and a commit needs all nine words written since the last core reset. A read returns the word held, which is arbitrary after power-up until it is written.
+   * - ``write_data``, ``bus_rdata`` and ``bus_status`` in ``regs``
+     - They are loaded with every bus request, and the word loads and ``bus_ack`` are reset.
+   * - ``bus_write``, ``bus_addr`` and ``bus_wdata`` in ``bridge_core``
+     - They are loaded with the request and used only while ``bus_req`` is high.
+   * - ``br_rdata`` and ``br_status`` in ``bridge_core``
+     - The ring side loads them only on the synchronized acknowledge. They must keep their value across a core reset, so that an answer given just before the reset does not turn into zero with an OK status.
+   * - ``br_write``, ``br_addr`` and ``br_wdata`` in ``ring_node``
+     - They are loaded while the node is idle, one edge before the request rises, and held until the acknowledge has fallen.
+   * - ``answer_status`` and ``answer_data`` in ``ring_node``
+     - They are loaded with RESET and zero on every idle edge, so a response never carries an answer from before a ring reset.
+   * - synchronizer flops of ``bridge_core`` (request, seen level) and ``ring_node`` (acknowledge, core reset level)
+     - They keep sampling through a reset and follow their source within two edges, while the logic is cleared only at the fourth edge. A reset on the core pair would show a held request as low after a core reset, and the core half would then execute it a second time.
+   * - ``stage_1`` to ``stage_3`` of ``reset_sync``
+     - They carry the reset itself.
 
 With ``test_mode`` high the synchronizers are bypassed so that ``rst_n`` and ``ring_rst_n`` act directly, and clock gates pass the clock while ``scan_en`` is high.
