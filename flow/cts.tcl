@@ -29,10 +29,18 @@ if {[llength $rams] != 8} {
 }
 
 # CLOCK TREE
+# SLVT buffers and leaf clusters of up to 30 sinks within 60 um. The gated
+# branches set the pace: the accumulator rows sit behind four gates of 528
+# sinks each, and the tree builder delays the free registers to meet them.
+# On the placed cluster, an LVT tree with the builder's own clustering gave
+# 313 to 384 ps at SS; the larger leaf clusters took one level off (333 to
+# 380 ps), and SLVT buffers with a BUFx16f root brought it to 273 to 316 ps.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
 # CLOCK PORT BUFFER
@@ -43,7 +51,7 @@ set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
 set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk] -location [list $x $y] \
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets clk] -location [list $x $y] \
   -buffer_name clkbuf_port -net_name clknet_port
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -131,6 +139,11 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 report_ram_clocks cts_tree
+
+# DESIGN REPAIR
+# With the tree's buffers placed, nets that legalization stretched are
+# repaired to the same margins as at placement.
+repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP REPAIR
 # First without SLVT, then with it for what is left, so that SLVT goes only

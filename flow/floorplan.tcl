@@ -102,6 +102,9 @@ foreach row [$block getRows] {
   odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $pitch
 }
 
+# PLACEMENT REGIONS
+source [file join [file dirname [info script]] regions.tcl]
+
 # PINS
 # Each interface holds its buses in bit order with the single-bit control
 # signals in the middle.

@@ -29,7 +29,7 @@ global_route -congestion_iterations 100 \
 
 # REPAIR ON ROUTED WIRES
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt

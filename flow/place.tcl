@@ -12,13 +12,28 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The floorplan's regions have placed the lanes, the accumulator file and the
+# drain. They are removed before legalization, because the detailed placer
+# keeps every cell outside a group out of its region, which leaves no room
+# there for repair, tree and hold buffers.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # REPAIR
+# Slew and capacitance keep a fifth in hand from here to global route. In
+# run route-3, 78 pins that met the limit on estimated wires were up to 19%
+# over it once extracted: lane input flops into the multiply fan-out, and scan
+# hops between distant flops.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement

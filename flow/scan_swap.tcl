@@ -9,7 +9,8 @@ set scan_enable_net [$scan_enable_port getNet]
 
 # FLOP SWAP
 # odb's swapMaster refuses masters with a different pin count (ODB-0045), so
-# each flop is rebuilt under its own name with the same placement and nets.
+# each flop is rebuilt under its own name with the same placement, nets and
+# placement group.
 # SI is tied to the flop's own QN net until stitching. A shared tie-low would
 # be one net of several thousand pins that pulls the flops together in global
 # placement, and the own QN adds no net at all.
@@ -32,6 +33,7 @@ foreach inst [$scan_block getInsts] {
   set origin [$inst getOrigin]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     set iterm [$inst findITerm $pin]
@@ -46,6 +48,9 @@ foreach inst [$scan_block getInsts] {
   $scan_inst setOrient $orient
   $scan_inst setOrigin {*}$origin
   $scan_inst setPlacementStatus $status
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+  }
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net
   }

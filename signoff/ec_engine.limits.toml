@@ -108,3 +108,10 @@ max = 1100
 [[goal]]
 figure = "bench_parity_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: core 243.000 x 162.000 um at 53% utilization,
+# die 247.320 x 166.320 um.
+[[goal]]
+figure = "die_area_um2"
+min = 41134
+max = 41135
