@@ -3,55 +3,143 @@ ec_engine integration notes
 
 ``ec_engine`` is a flat hard macro on ASAP7 that checks host writes carrying T10 protection information and computes their Reed-Solomon parity. The controller holds four copies, one for each host port group. Each copy has its own ports, including its clock and reset pins, and each holds one node of the register ring. A ring master reaches a copy by the hop count of its requests, so the order of the copies on the ring sets their addresses. The ports and registers are given in the interface specification, and the structure behind them in the plan.
 
+Figures marked route-3 come from the layout and sign-off run of that name. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
+
 Outline
 -------
 
-The macro is a rectangle of 247.32 um by 166.32 um. This is the core of 243.0 um by 162.0 um that RTL freeze fixed, with the floorplan's margin of 2.16 um on every side. The eight SRAMs form a row along the south edge, 84 um high.
+The macro is a rectangle of 247.32 um by 166.32 um. This is the core of 243.0 um by 162.0 um that RTL freeze fixed, with a margin of 2.16 um on every side. The eight SRAMs form a row along the south edge of the core, 84 um high, and the macro routes its signals on M1 to M7.
 
 Pins
 ----
 
-Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins lie only above the SRAM row, from 88.2 um to 162.2 um above the south edge. North pins run from 4.2 um to 243.2 um east of the west edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. Every pin is centred on a routing track of its layer.
+Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins are spread over the part of the edge above the SRAM row, from 88.16 um to 162.16 um above the south edge, and north pins from 4.16 um to 243.16 um east of the west edge. Each pin is centred on a routing track of its layer. Each interface holds its buses in bit order with its single-bit control signals in the middle. The table gives the centres of the first and last pin of each interface along its edge, measured from the macro's south-west corner, as they are in the DEF of route-3.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - interfaces, in order
-     - layers
+     - interface
      - pins
-     - pitch (um)
+     - layers
+     - first pin (um)
+     - last pin (um)
    * - west, south to north
-     - ``host_``, ``desc_``
+     - ``host_``
+     - 195
      - M4 and M6 alternating
-     - 261
-     - 0.284
+     - 88.284
+     - 143.292
+   * - west
+     - ``desc_``
+     - 66
+     - M4 and M6 alternating
+     - 143.568
+     - 162.012
    * - east, south to north
-     - ``src_``, ``par_``
+     - ``src_``
+     - 198
      - M4 and M6 alternating
-     - 395
-     - 0.187
+     - 88.236
+     - 125.136
+   * - east
+     - ``par_``
+     - 197
+     - M4 and M6 alternating
+     - 125.340
+     - 162.060
    * - north, west to east
-     - ``ring_in_``, ``scan_in``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``, ``scan_out``, ``ring_out_``
+     - ``ring_in_``
+     - 66
      - M5
-     - 154
-     - 1.552
+     - 4.956
+     - 105.804
+   * - north
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - 8
+     - M5
+     - 107.388
+     - 118.236
+   * - north
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``
+     - 6
+     - M5
+     - 119.772
+     - 127.548
+   * - north
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 8
+     - M5
+     - 129.084
+     - 139.932
+   * - north
+     - ``ring_out_``
+     - 66
+     - M5
+     - 141.516
+     - 242.364
 
-Pins are 0.2 um long and as wide as their layer's wires (0.024 um on M4 and M5, 0.032 um on M6), inside the die with one end on its edge. The macro routes its signals on M1 to M7.
+The pitch is 0.284 um on the west edge (261 pins), 0.187 um on the east edge (395 pins) and 1.552 um on the north edge (154 pins). The single-bit pins lie at these positions in route-3:
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9. Each strap is 1.6 um wide, a ``VDD`` and ``VSS`` pair is 0.4 um apart, and the pairs repeat at a pitch of 21.6 um with an offset of 4.0 um. The chip grid must land on these straps at the same pitch.
+   * - pins
+     - edge
+     - position (um)
+   * - ``host_tlast``, ``host_tready``, ``host_tvalid``
+     - west
+     - 115.500, 115.792, 116.076
+   * - ``desc_ready``, ``desc_valid``
+     - west
+     - 152.656, 152.940
+   * - ``src_tlast``, ``src_tready``, ``src_tvalid``
+     - east
+     - 106.448, 106.620, 106.832
+   * - ``par_tlast``, ``par_tready``, ``par_tvalid``
+     - east
+     - 143.504, 143.724, 143.888
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``ring_rst_n``, ``ring_clk``
+     - north
+     - 119.772, 121.356, 122.892, 124.428, 125.964, 127.548
 
-The macro's static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW. That is the block's own share, and the chip's grid drop adds to it. The drop has not been measured, because the flow does not route yet.
+Pins are 0.2 um long and as wide as their layer's wires (0.024 um on M4 and M5, 0.032 um on M6). They lie inside the die with one end on its edge.
 
-Clocks and port budgets
------------------------
+Clocks
+------
 
-``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other. In the ``shift`` and ``capture`` modes both run at 10 ns. Chains 0 to 6 and all core ports belong to ``clk``, and chain 7 and the ring ports to ``ring_clk``.
+``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other in every mode. In the ``shift`` and ``capture`` modes both run at 10 ns. Each clock pin drives a tree of its own inside the macro, and a BUFx16f at the ``clk`` pin drives the wire to the root of the tree.
 
-Each budget is the delay outside the macro. It counts from the mean clock arrival at the macro's own registers, so the chip must balance its clock tree to that point, behind the macro's insertion delay. That delay is not known, because the flow has no clock tree yet. The minimum delay outside is 0 ps on every port, so the macro is timed for hold with no delay outside it.
+The chip tree must treat each clock pin as a sink with the macro's insertion delay behind it, so that the macro's registers are clocked with the chip registers they talk to. The port budgets count from the mean arrival, which is the figure to balance. With 5% early and late derates, a chip timer puts about a tenth of the insertion delay to the latest register on each port path as clock pessimism.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, mean at the registers
+     - ``clk``, earliest to latest register
+     - ``ring_clk``, mean at the registers
+   * - SS
+     - 333 ps (route-3)
+     - 320.9 to 407.9 ps (route-3)
+     - 122 ps (route-3)
+   * - TT
+     - 251 ps (route-3)
+     - to be filled from the final run
+     - 88 ps (route-3)
+   * - FF
+     - 205 ps (route-3)
+     - 169.9 to 230.2 ps (route-3)
+     - 69 ps (route-3)
+
+The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival from the final stage's own report.
+
+The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (288.8 to 303.4 ps at SS, 44 to 59 ps ahead of the earliest of them, in route-3), so that the model's flat 50 ps hold time can be met. Our own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and route-3 misses both (see Known misses).
+
+Port budgets
+------------
+
+Each budget is the delay outside the macro. It counts from the mean clock arrival at the macro's registers (the table above), not from the clock pin. In ``constraints/func.sdc`` this reference is a register clock pin near the mean at every corner. The minimum delay outside is 0 ps on every port, so the macro is timed for hold with no delay outside it. Inputs are timed with a BUFx2_ASAP7_75t_R driving them and outputs with a load of 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +169,144 @@ Each budget is the delay outside the macro. It counts from the mean clock arriva
      - 2.5 ns
      - 5.0 ns
 
-Every output, each ready included, is driven from a flop.
+Inside the macro, with 30 ps of setup uncertainty, this leaves 441 ps at SS from a ``host_`` or ``desc_`` input to its first flop and 491 ps from a flop to a ``src_`` or ``par_`` output. Every output, each ready included, is driven from a flop.
 
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and asynchronous, and each is synchronized inside the macro by three flops, so either may be asserted and released at any time and either may be used alone. The constraints bound each pin to its first synchronizer stage by one core period with no hold check. What each reset does at the ports is given in the interface specification, section Resets.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low and asynchronous, and each is synchronized inside the macro by three flops. Either may be asserted and released at any time and either may be used alone. The port flops of a domain clear at the third edge of its clock after the pin falls and its logic at the fourth, and both leave reset the same number of edges after the pin rises. Because every flop resets synchronously, the clock of a domain must run while its reset is low, for at least four edges. At power-up the ports of a domain may show any value until the third edge with its reset low, and a neighbour must ignore them until the reset has been released. The constraints bound each pin to its first synchronizer stage by one core period with no hold check.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-``test_mode`` and ``scan_en`` are both 0 in operation. ``test_mode`` is static in every mode and is bounded like a reset. With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. The modes and the scan chains are given in the plan, section Test. The chains are not stitched yet, and until they are, the RTL ties ``scan_out`` low and the chain lengths are not known.
+   * - reset alone
+     - lost
+     - kept
+     - ports and restart
+   * - ``rst_n``
+     - queued descriptors, both stripe contexts, the port buffers, the ``src_`` and ``par_`` pipelines, the counters, the profile valid bits and written flags
+     - profile words, SRAM contents and the ring node. Requests for this node are answered RESET while the reset is seen, and other ring traffic passes
+     - ``host_tready``, ``desc_ready``, ``src_tvalid`` and ``par_tvalid`` are low from the third ``clk`` edge after the fall. Firmware must write every word of a profile again and commit it, and ``host_tready`` stays low until a descriptor names a committed profile
+   * - ``ring_rst_n``
+     - flits held in the ring node and a pending bridge request
+     - the core with its stripes, profiles and counters. A request that the core had taken is completed, so a write may have taken effect
+     - ``ring_in_ready`` and ``ring_out_valid`` are low from the third ``ring_clk`` edge after the fall to the third edge after the rise, so the upstream node holds its flits
+
+What each reset does at every port and register group is given in the interface specification, section Resets.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9, and the chip grid must land on them. Each ``VSS`` strap has a ``VDD`` strap 0.4 um beyond it to the north or east (centres 2.0 um apart), and the pairs repeat every 10.8 um. The straps cover the core only. Positions are strap centres from the macro's south-west corner, as in the DEF of route-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - first ``VSS``, first ``VDD`` (um)
+     - last ``VSS``, last ``VDD`` (um)
+     - straps
+     - span (um)
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - y = 6.16, 8.16
+     - y = 157.36, 159.36
+     - 15 ``VSS``, 15 ``VDD``
+     - x = 2.16 to 245.16
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - x = 6.16, 8.16
+     - x = 243.76, 234.96
+     - 23 ``VSS``, 22 ``VDD``
+     - y = 2.15 to 164.17
+
+The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-3 sign-off measured 2.0 mV (0.29%) on ``VDD`` and 0.27% on ``VSS`` at 80.5 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
+
+Power
+-----
+
+Power is taken at TT over the bench's ``workload`` run, eight encode stripes at k = 8 and m = 4 (9,290 ns, 748 nJ in route-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW, route-3)
+   * - clock network
+     - 9.2
+   * - registers
+     - 9.5
+   * - combinational cells
+     - 13.8
+   * - SRAMs, with 3 mW each added to the model's figure
+     - 48.0 (estimate)
+   * - total
+     - 80.5 (estimate)
+   * - of which leakage
+     - 1.1
 
 Thermal sensor keep-out
 -----------------------
 
-The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the route-3 layout check confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
+
+Note that the LEF abstract covers M1 to M7 over the whole die, the keep-out included. A chip tool that reads only the abstract therefore sees no room for the sensor. The keep-out is in the DEF as a placement blockage and as routing blockages on M1 to M4.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are both 0 in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 941 ps, ``ring_clk`` 5.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - both 10 ns
+
+The design is full scan with eight chains, stitched by location after placement. No chain crosses a clock domain and none ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops (route-3)
+     - ports
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,235 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 2, 4, 6
+     - ``clk``
+     - 1,236 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 7
+     - ``ring_clk``
+     - 294
+     - ``scan_in[7]``, ``scan_out[7]``
+
+With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of route-3's final netlist moved a pattern through all eight chains.
 
 Hand-off views
 --------------
@@ -125,4 +335,16 @@ The SDC files are for the macro's own runs. ``func.sdc`` takes its port budgets 
 
 The LEF covers M1 to M7 over the whole die and leaves M8 and M9 to the supply pins, whose straps are the block's ``VDD`` and ``VSS`` pins.
 
-Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. The clock ports have no driving cell while a model is written, since the model would count that cell's delay into every arc (50 ps on ``clk`` at SS). The target ends with ``scripts/check_views.py``, which checks the views against the DEF.
+Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. The clock ports have no driving cell while a model is written, since the model would count that cell's delay into every arc (50 ps on ``clk`` at SS).
+
+The ``fakeram_256x128`` Liberty has a single typical view, which serves every corner with a 10% derate. The SRAM timing inside the macro (the read of about 240 ps at SS, the slack of paths into and out of the banks and the hold at the SRAM inputs) is therefore an estimate, and so is every model figure that depends on it.
+
+Known misses
+------------
+
+These items are open in route-3 and are listed in ``signoff/pending``.
+
+- Hold at FF misses by 3.2 ps on 8 of 19,023 endpoints in every mode, on scan inputs of accumulator rows. Setup is met with +9.2 ps at SS. The ECO stage repaired both on its estimate, but its detailed route stopped on a pin without an access point (DRT-1231), so route-3 was finished without it.
+- 78 pins are over the slew limit of 0.32 ns at SS (16 at TT, 8 at FF), the worst at 0.382 ns. The same ECO stage repairs them.
+- The gate-level runs ``core_reset``, ``ring_reset``, ``ring_access`` and ``profiles`` fail on both netlists from random and all-ones start states, while all twelve runs pass on the RTL. The failures are ring responses that do not match their requests, a flit lost after a ring reset and stray flits. Some state on the ring side that a reset does not clear has not been traced yet.
+- The ``clk`` tree has 86.9 ps of skew at SS over the registers against our budget of 60 ps, and 407.9 ps of insertion delay to the latest register against 350 ps. The late tail is about 1% of the registers, lane input flops in the SRAM channels behind long leaf wires.

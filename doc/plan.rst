@@ -189,6 +189,114 @@ The first synthesis runs at 4, the planned value. ``ACC_SLOTS`` is then set to t
 
 The first synthesis at ``ACC_SLOTS = 4`` gave 64,020 logic cells, buffers and inverters aside (run trial-1). That is above 50,000 already, so ``ACC_SLOTS`` stays at 4. No throughput run fails at 4.
 
+The size we give for integration is the cell count of the synthesized netlist. In run route-3 it has 78,040 cells (78,032 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 64,369 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
+
+The count is over the estimate for these reasons:
+
+- The two multiply lanes and the accumulator file hold 45,201 cells, 58% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 4 the accumulator file holds 2,048 row flops (four slots of four 128-bit rows) and their merge logic.
+- Buffers and inverters make up 13,663 cells (17.5%), and 3,196 of them drive nets that reach more than one unit.
+- Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 652 um2 of area, 0.073 um2 on each of the 8,942 flops.
+- The routed netlist has 87,166 standard cells. The clock tree, 5,988 hold buffers and the repair buffers come on top of the synthesized count.
+
+.. list-table:: Synthesized netlist by unit (run route-3)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - buffers and inverters
+     - area (um2)
+   * - ``host_rx``
+     - 1,707
+     - 389
+     - 133
+     - 227.2
+   * - ``desc_queue``
+     - 637
+     - 196
+     - 171
+     - 93.4
+   * - ``ingest``
+     - 9,186
+     - 1,309
+     - 1,064
+     - 1,169.8
+   * - ``src_tx``
+     - 1,653
+     - 394
+     - 288
+     - 228.3
+   * - ``stripe_buffer``, SRAMs included
+     - 1,063
+     - 220
+     - 271
+     - 11,372.1
+   * - ``scheduler``
+     - 651
+     - 93
+     - 106
+     - 77.8
+   * - ``gf_lane`` input stage and the bank selection before it, both lanes
+     - 4,830
+     - 266
+     - 1,474
+     - 440.4
+   * - ``gf_lane`` past the input stage, both lanes
+     - 24,609
+     - 1,340
+     - 2,162
+     - 2,941.8
+   * - ``acc_file``
+     - 15,762
+     - 2,116
+     - 1,763
+     - 2,155.2
+   * - ``drain``
+     - 7,954
+     - 861
+     - 2,033
+     - 955.2
+   * - ``ring_node``
+     - 1,212
+     - 291
+     - 184
+     - 168.0
+   * - ``bridge_core``
+     - 287
+     - 94
+     - 25
+     - 44.3
+   * - ``regs``
+     - 4,167
+     - 1,359
+     - 727
+     - 680.6
+   * - ``reset_sync``, both domains
+     - 8
+     - 6
+     - 2
+     - 1.8
+   * - top level (``acc_free`` and seven flops named by synthesis)
+     - 8
+     - 8
+     - 0
+     - 2.3
+   * - output ports only
+     - 65
+     - 0
+     - 64
+     - 3.1
+   * - shared
+     - 4,241
+     - 0
+     - 3,196
+     - 278.7
+   * - total
+     - 78,040
+     - 8,942
+     - 13,663
+     - 20,840.1
+
 Measured rate
 ~~~~~~~~~~~~~
 
@@ -338,7 +446,14 @@ The synthesis report counts each SRAM at its Liberty area of 1,375.9 um2 rather 
 - ``host_rx`` and ``ingest`` hold the west strip beside the host pins. The ingest write bus runs east along the top of the SRAM row, and the forward pipeline to ``src_`` runs along the north band.
 - ``ring_node`` and ``regs`` sit in the north-east, under the ring pins.
 
-The unit placement is an intent. The flow sets no region or guide for it and leaves it to timing-driven placement from the pin sides and the SRAM row. The place-5 picture shows the lanes and accumulators spread from the SRAM channels to the east half of the core, with the keep-out at the cluster's west edge, and timing was met without steering them.
+The floorplan script sets two placement regions for this, found by query and sized from the netlist. A flop belongs to its unit by name. Every other cell belongs to the units of the registers that its outputs reach before the next register, so the multiply and merge logic goes with the flops it feeds. The cluster region holds the lane and accumulator flops and every cell that feeds only them. The lanes' input stage (``beat_*``) and the bank read multiplexers in front of it stay out of it, because they gather the read data of all eight banks and belong between the SRAM pins and the lanes. The drain region holds the drain's flops and its own logic.
+
+- Both regions span the band from 1 um above the SRAM row to the north edge of the core.
+- The cluster starts east of a strip for ingest, whose width gives the cells that feed only ``host_rx``, ``ingest`` and ``desc_queue`` a density of 0.62 in the band. It is as wide as its own cells need at the same density, plus the keep-out. The keep-out then lies in its western third, where the lanes settle next to the bank read data.
+- The drain region takes the rest of the band to the east edge.
+- Global placement keeps each group inside its region. The regions are removed before legalization, because the detailed placer keeps every cell outside a group out of its region, and the repair, tree and hold buffers join no group.
+
+In run place-6 (route-3's netlist) the cluster took 5,115 um2 of synthesized cells, about 0.82 of its region in global placement once the flops are scan flops and the cells carry the placer's padding. Setup was met at +17.2 ps at SS before the tree, against +11.7 ps without the regions. The lanes surround the keep-out and the accumulator file lies east of them. A first version with a region for each of ingest, the lanes, the accumulator file and a narrow drain strip diverged in global placement (the lanes region's overflow stayed above 0.9 while the wire length grew tenfold) and was dropped.
 
 The script places the pins from the port list by interface. ``host_`` and ``desc_`` go on the west edge, ``src_`` and ``par_`` on the east edge, and the ring, clock, reset and test ports on the north edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. The side pins are spread over the part of the edge above the SRAM row. The script stops if a port belongs to no edge. Layers and pitches are given in the integration notes.
 

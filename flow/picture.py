@@ -47,6 +47,28 @@ for line in open(boxes_path):
 if outline is None:
     sys.exit("no die outline in " + boxes_path)
 
+# LEGEND
+# Swatches and names in a strip east of the die, drawn as layout shapes so
+# they scale with the picture.
+labels = {"sram": "SRAM", "keepout": "keep-out", "logic": "other cells"}
+units = [k for k in colours if k not in ("sram", "keepout", "logic")]
+legend_keys = [k for k in ["sram", "keepout"] + units + ["logic"] if k in layers]
+font = db.TextGenerator.default_generator()
+text_height = 2.8
+row_pitch = min(7.0, (outline.height() - 4) / max(len(legend_keys), 1))
+swatch_x = outline.right + 4
+text_x = swatch_x + 6
+layers["legend"] = layout.layer(len(layers) + 1, 0, "legend")
+colours["legend"] = 0xffffff
+legend_right = text_x
+for index, key in enumerate(legend_keys):
+    y = outline.top - 2 - (index + 1) * row_pitch
+    top.shapes(layers[key]).insert(db.DBox(swatch_x, y, swatch_x + 4.5, y + text_height))
+    text = font.text(labels.get(key, key.removeprefix("u_")), layout.dbu, text_height / 0.7)
+    text.move(db.Vector(round(text_x / layout.dbu), round(y / layout.dbu)))
+    top.shapes(layers["legend"]).insert(text)
+    legend_right = max(legend_right, text.bbox().right * layout.dbu)
+
 view = lay.LayoutView()
 view.show_layout(layout, False)
 view.set_config("background-color", "#000000")
@@ -54,7 +76,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
 # Draw order: logic cells under the units, macros and keep-out on top.
-order = ["die", "logic"] + [k for k in colours if k not in ("logic", "sram", "keepout")] + ["sram", "keepout"]
+order = ["die", "logic"] + units + ["sram", "keepout", "legend"]
 for key in order:
     if key not in layers:
         continue
@@ -71,8 +93,11 @@ for key in order:
         node.dither_pattern = 0 if key != "keepout" else 5
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
-view.zoom_box(outline.enlarged(2, 2))
-width = 1200
-height = int(width * (outline.height() + 4) / (outline.width() + 4))
+# The die keeps the scale it had without the legend, 1200 pixels across.
+frame = db.DBox(outline.left - 2, outline.bottom - 2, legend_right + 2, outline.top + 2)
+view.zoom_box(frame)
+scale = 1200 / (outline.width() + 4)
+width = int(scale * frame.width())
+height = int(scale * frame.height())
 view.save_image(image_path, width, height)
 print(f"wrote {image_path} ({width} x {height}), {len(layers)} layers")

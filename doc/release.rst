@@ -1,0 +1,64 @@
+ec_engine release 1.0
+=====================
+
+``ec_engine`` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. It is delivered as one flat hard macro on ASAP7 of 247.32 um by 166.32 um, with eight ``fakeram_256x128`` SRAMs, ``clk`` at 941 ps and ``ring_clk`` at 5.0 ns. The ports and registers are given in the interface specification, and pins, supplies, clocks, resets and test in the integration notes.
+
+Values shown as *release run* are to be filled from the release run.
+
+Release figures
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - commit built by ``make signoff``
+     - *release run*
+   * - cells, synthesized and routed
+     - *release run*
+   * - setup worst slack at SS, hold worst slack at FF
+     - *release run*
+   * - ``clk`` mean arrival at the registers, SS, TT and FF
+     - *release run*
+   * - static IR drop, ``VDD`` and ``VSS`` (estimate)
+     - *release run*
+   * - power at TT on the workload (estimate)
+     - *release run*
+   * - ``stripe_cycles`` at k = 8, m = 4, and parity latency
+     - *release run*
+   * - DRC and LVS
+     - *release run*
+
+Views
+-----
+
+``make views`` writes these files into ``build/flow/views`` from the final layout and checks them against the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``ec_engine.gds``, ``ec_engine.def``
+   * - LEF abstract
+     - ``ec_engine.lef``
+   * - Liberty timing models
+     - ``ec_engine_SS.lib``, ``ec_engine_FF.lib``, ``ec_engine_TT.lib``
+   * - netlist
+     - ``ec_engine.v`` (without fill and tap cells)
+   * - parasitics
+     - ``ec_engine.spef``
+   * - constraints
+     - ``ec_engine.sdc`` (functional mode, flat, clocks propagated)
+
+The mode constraints ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc`` are delivered with the sources.
+
+Known limitations
+-----------------
+
+- The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
+- The LEF abstract covers M1 to M7 over the whole die, the thermal sensor keep-out included. The keep-out is given in the integration notes and in the DEF.
+- ``func.sdc`` takes its port budgets from the installed sign-off command, so a flow that reads it needs that installation.
+- Open items of the release run: *release run* (``signoff/pending``).
