@@ -40,6 +40,7 @@ signoff: build/flow/6_final.gds
 	  --chain-file build/flow/reports/scan_chains.txt --out build/checks/xcheck_final || status=1; \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py build/flow/6_final.v \
 	  build/flow/reports/scan_chains.txt build/checks/scan_shift || status=1; \
+	$(MAKE) check-hotspot || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 

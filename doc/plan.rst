@@ -533,9 +533,11 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the block's registers. The resets and ``test_mode`` are bounded to one core period like the crossings, because they are asynchronous or static.
 
-Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops and clock buffers are LVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
+Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
 
 The tree of ``clk`` has two budgets of our own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
+
+The accumulator rows hang behind four clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
