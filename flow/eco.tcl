@@ -44,6 +44,59 @@ proc inst_masters {} {
   return $masters
 }
 
+# Wire points without extension on a gcell edge that lie on a pin of the
+# same net, as {net pin x y layer}.
+proc pin_joints {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] { set edge_x($x) 1 }
+  foreach y [$grid getGridY] { set edge_y($y) 1 }
+  set decoder [odb::dbWireDecoder]
+  set joints {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ends {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT} continue
+      lassign [$decoder getPoint] x y
+      if {[info exists edge_x($x)] || [info exists edge_y($y)]} {
+        lappend ends [list $x $y [[$decoder getLayer] getName]]
+      }
+    }
+    if {![llength $ends]} continue
+
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend shapes [list [$iterm getName] [$layer getName] \
+          [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach end $ends {
+      lassign $end x y layer
+      foreach shape $shapes {
+        lassign $shape pin shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend joints [list [$net getName] $pin $x $y $layer]
+        }
+      }
+    }
+  }
+  return $joints
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set signatures_before [net_signatures]
@@ -116,6 +169,17 @@ dict for {name pins} $signatures_after {
     incr opened
   }
 }
+
+# JOINTS ON PINS
+# The router leaves a wire split where a worker's edge crosses a pin of the
+# same net. A later worker on the side of that edge without the pin's access
+# points then stops on the pin (DRT-1231), so those nets are opened as well.
+set joint_nets 0
+foreach net_name [lsort -unique [lmap joint [pin_joints] {lindex $joint 0}]] {
+  odb::dbWire_destroy [[$block findNet $net_name] getWire]
+  incr joint_nets
+}
+
 set added [expr {[dict size [inst_masters]] - [dict size $masters_before]}]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 global_connect
@@ -125,6 +189,7 @@ set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
 puts $report [format "clock buffers    %d" $clock_buffers]
 puts $report [format "nets rerouted    %d" $opened]
+puts $report [format "joints on pins   %d nets opened" $joint_nets]
 close $report
 
 write_db $flow_dir/5_3_eco_place.odb

@@ -5,6 +5,67 @@ if {![grt::have_routes]} {
   error "5_3_eco_place.odb holds no global routes"
 }
 
+# Wire points without extension on a gcell edge that lie on a pin of the
+# same net, as {net pin x y layer}.
+proc pin_joints {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  foreach x [$grid getGridX] { set edge_x($x) 1 }
+  foreach y [$grid getGridY] { set edge_y($y) 1 }
+  set decoder [odb::dbWireDecoder]
+  set joints {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ends {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op != $odb::dbWireDecoder_POINT} continue
+      lassign [$decoder getPoint] x y
+      if {[info exists edge_x($x)] || [info exists edge_y($y)]} {
+        lappend ends [list $x $y [[$decoder getLayer] getName]]
+      }
+    }
+    if {![llength $ends]} continue
+
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend shapes [list [$iterm getName] [$layer getName] \
+          [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [$bterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach end $ends {
+      lassign $end x y layer
+      foreach shape $shapes {
+        lassign $shape pin shape_layer x0 y0 x1 y1
+        if {$shape_layer eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          lappend joints [list [$net getName] $pin $x $y $layer]
+        }
+      }
+    }
+  }
+  return $joints
+}
+
+# JOINTS ON PINS
+# eco.tcl opens these nets, and one left over would stop the router partway
+# through its passes (DRT-1231), so the stage stops here instead.
+set joints [pin_joints]
+if {[llength $joints]} {
+  error "[llength $joints] wire points on pins at gcell edges, first [lindex $joints 0]"
+}
+
 # DETAILED ROUTE
 # A session of its own, apart from the repair's timer and estimates. Nets
 # that kept their wires stay as they are, and the opened ones are routed

@@ -36,11 +36,10 @@ $(FLOW_DIR)/5_3_eco_place.odb: $(FLOW_DIR)/5_2_route.odb \
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_route.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_3_eco_route.log || { rm -f $@; exit 1; }
 
-# ECO=1 finishes the layout after the ECO stage, ECO=0 the routed database
-# as it is. The ECO's detailed route stops on a pin without an access point
-# (DRT-1231) on the current layout, so the ECO stage is off by default. Make
-# compares dates only, so remove 6_final.odb when switching.
-ECO ?= 0
+# ECO=1 (the default) finishes the layout after the ECO stage, ECO=0 the
+# routed database as it is. Make compares dates only, so remove 6_final.odb
+# when switching.
+ECO ?= 1
 FINISH_INPUT = $(if $(filter 0,$(ECO)),5_2_route.odb,5_3_eco.odb)
 export FINISH_INPUT
 
