@@ -127,6 +127,92 @@ foreach pin [all_registers -clock_pins] {
 # Slew and capacitance first, then setup at SS and hold at FF, with a small
 # margin for the change from these estimates to the extracted wires.
 repair_design -slew_margin 5 -cap_margin 5
+
+# SLEW ON EXTRACTED WIRES
+# repair_design judges slew on its own wire estimate, which runs low against
+# the extracted wires: on route-3 it left 44 of 78 pins over the limit in the
+# extracted view. Each driver of a pin still over 95% of the limit gets the
+# next drive strength of its own cell, and a flop or a cell without a
+# stronger twin gets a buffer beside it.
+proc stronger_master {master} {
+  if {![regexp {^(.*x)(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive fraction suffix vt]} {
+    return ""
+  }
+  set current [expr {$drive + ($fraction eq "" ? 0 : double("0.[string range $fraction 1 end]"))}]
+  set best ""
+  set best_drive 1e9
+  foreach lib_cell [get_lib_cells -quiet ${stem}*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp {^(.*x)(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $name -> other_stem other_drive other_fraction other_suffix]} continue
+    if {$other_stem ne $stem || $other_suffix ne $suffix} continue
+    set barred 0
+    foreach pattern $::base_dont_use {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {$barred} continue
+    set value [expr {$other_drive + ($other_fraction eq "" ? 0 : double("0.[string range $other_fraction 1 end]"))}]
+    if {$value > $current && $value < $best_drive} {
+      set best $name
+      set best_drive $value
+    }
+  }
+  return $best
+}
+
+proc extracted_slew_drivers {} {
+  set drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL"} {
+      error "slew report names an unknown pin: [lindex $line 0]"
+    }
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_full_name [get_cells -of_objects $driver]]
+      if {$inst ni $drivers} { lappend drivers $inst }
+    }
+  }
+  return $drivers
+}
+
+set_max_transition [expr {0.95 * 320}] [current_design]
+set slew_resized 0
+set slew_buffers 0
+set buffered {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach name [extracted_slew_drivers] {
+    if {$name ni $buffered} { lappend drivers $name }
+  }
+  puts "extracted slew, round $round: [llength $drivers] drivers"
+  if {![llength $drivers]} break
+  foreach name $drivers {
+    set inst [sta::find_instance $name]
+    set master [get_property $inst ref_name]
+    set stronger [expr {[string match SDF* $master] || [string match ICG* $master] ? "" : [stronger_master $master]}]
+    puts "  $name $master -> [expr {$stronger eq {} ? {buffer} : $stronger}]"
+    if {$stronger ne ""} {
+      replace_cell $inst $stronger
+      incr slew_resized
+    } else {
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      set box [[sta::sta_to_db_inst $inst] getBBox]
+      incr slew_buffers
+      lappend buffered $name
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $output 0]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name slew_eco_$slew_buffers -net_name slewnet_eco_$slew_buffers
+    }
+  }
+}
+set_max_transition 320 [current_design]
+set slew_left [sta::max_slew_violation_count]
+
 set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL
@@ -188,6 +274,9 @@ report_stage eco
 set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
 puts $report [format "clock buffers    %d" $clock_buffers]
+puts $report [format "slew resized     %d" $slew_resized]
+puts $report [format "slew buffers     %d" $slew_buffers]
+puts $report [format "slew left        %d pins over 320 ps after the slew rounds" $slew_left]
 puts $report [format "nets rerouted    %d" $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
 close $report
