@@ -50,7 +50,7 @@ Global placement reported the cluster at 82.2% of its region (6,839 um2 with sca
 
 The picture (``place-6/units.png``) shows lanes 0 and 1 around the keep-out and the accumulator file east of them. The drain is spread over its wide region. Ingest and the register block lost their places to the cluster: the register block took the ingest strip, and ingest went into the SRAM channels.
 
-Three variants were stopped in global placement. The first had a region each for ingest, the lanes, the accumulator file and a 24 um drain strip at the east edge. The lanes region's overflow stayed above 0.9 while the others fell, and the wire length grew from 0.84 to 4.8 m by iteration 486. The second had one cluster region with the drain strip, and the third the four regions at a target density of 0.72. Both went the same way (in the second, the density penalty reached 8e22 by iteration 2,900). The two-region version was kept.
+Three variants were stopped in global placement. The first had a region each for ingest, the lanes, the accumulator file and a 24 um drain strip at the east edge. The lanes region's overflow stayed above 0.9 while the others fell, and the wire length grew from 0.84 to 4.8 m by iteration 486. The second had one cluster region with the drain strip, and the third the four regions at a target density of 0.72. Both went the same way (in the second, the density penalty reached 8e22 by iteration 2,900). A fourth variant had the cluster region alone, so that the drain, the register block and the ring node could use the north-east. It stopped in global placement with GPL-0307 (divergence) at iteration 340, so the two-region version was kept. Its drain region keeps other cells out of most of the north-east, which crowds the SRAM channels (run route-4).
 
 Hot spot
 --------
