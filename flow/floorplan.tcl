@@ -103,7 +103,10 @@ foreach row [$block getRows] {
 }
 
 # PLACEMENT REGIONS
-source [file join [file dirname [info script]] regions.tcl]
+# PLACE_REGIONS = 0 leaves placement to timing-driven placement alone.
+if {$::env(PLACE_REGIONS)} {
+  source [file join [file dirname [info script]] regions.tcl]
+}
 
 # PINS
 # Each interface holds its buses in bit order with the single-bit control

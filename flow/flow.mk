@@ -9,13 +9,14 @@ ACC_SLOTS ?=
 CLOCK_PERIOD ?= 941
 CORE_UTILIZATION ?= 0.53
 PLACE_DENSITY ?= 0.60
+PLACE_REGIONS ?= 1
 
 # The file list comes from design.json once it exists.
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
   else ls rtl/*.sv; fi)
 
-export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILIZATION PLACE_DENSITY
+export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILIZATION PLACE_DENSITY PLACE_REGIONS
 FLOW_RUN = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 
@@ -51,7 +52,7 @@ $(FLOW_DIR)/1_synth.v: $(call stamp,$(RTL_FILES) flow/synth.tcl)
 	RTL_FILES="$(RTL_FILES)" TOP=$(DESIGN_TOP) \
 	  yosys -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.tcl flow/setup.tcl)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(call stamp,flow/floorplan.tcl flow/regions.tcl flow/setup.tcl)
 	$(FLOW_RUN) flow/floorplan.tcl -log $(FLOW_DIR)/logs/2_floorplan.log
 
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(call stamp,flow/pdn.tcl flow/setup.tcl)
