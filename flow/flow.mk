@@ -9,7 +9,9 @@ ACC_SLOTS ?=
 CLOCK_PERIOD ?= 941
 CORE_UTILIZATION ?= 0.53
 PLACE_DENSITY ?= 0.60
-PLACE_REGIONS ?= 1
+# The datapath regions (flow/regions.tcl) are off: with them, global routing
+# of run route-4 had not removed its overflow after 38 extra iterations.
+PLACE_REGIONS ?= 0
 
 # The file list comes from design.json once it exists.
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
