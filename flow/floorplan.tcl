@@ -103,8 +103,7 @@ foreach row [$block getRows] {
 }
 
 # PLACEMENT REGIONS
-# PLACE_REGIONS = 1 adds the datapath regions. Without them placement is
-# left to timing-driven placement from the pins and the SRAM row.
+# PLACE_REGIONS = 0 leaves placement to timing-driven placement alone.
 if {$::env(PLACE_REGIONS)} {
   source [file join [file dirname [info script]] regions.tcl]
 }
