@@ -453,6 +453,8 @@ The floorplan script sets two placement regions for this, found by query and siz
 - The drain region takes the rest of the band to the east edge.
 - Global placement keeps each group inside its region. The regions are removed before legalization, because the detailed placer keeps every cell outside a group out of its region, and the repair, tree and hold buffers join no group.
 
+The regions are off by default (``PLACE_REGIONS`` = 0). In run route-4 global routing with them had not removed its overflow after 38 extra iterations and 70 minutes, while the same flow without them routed globally in under two minutes (run route-5). The cluster packs the lanes and the accumulator file at 0.82 of its region, and the drain region keeps other cells out of most of the north-east, so ingest, the register block and the source stream crowd into the SRAM channels. A region for the cluster alone diverged in global placement. The units are therefore placed by timing-driven placement from the pins and the SRAM row, as in route-3, and the cluster around the keep-out is not met.
+
 In run place-6 (route-3's netlist) the cluster took 5,115 um2 of synthesized cells, about 0.82 of its region in global placement once the flops are scan flops and the cells carry the placer's padding. Setup was met at +17.2 ps at SS before the tree, against +11.7 ps without the regions. The lanes surround the keep-out and the accumulator file lies east of them. A first version with a region for each of ingest, the lanes, the accumulator file and a narrow drain strip diverged in global placement (the lanes region's overflow stayed above 0.9 while the wire length grew tenfold) and was dropped.
 
 The script places the pins from the port list by interface. ``host_`` and ``desc_`` go on the west edge, ``src_`` and ``par_`` on the east edge, and the ring, clock, reset and test ports on the north edge. Each interface holds its buses in bit order with its single-bit control signals in the middle. The side pins are spread over the part of the edge above the SRAM row. The script stops if a port belongs to no edge. Layers and pitches are given in the integration notes.
