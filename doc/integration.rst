@@ -257,7 +257,7 @@ Thermal sensor keep-out
 
 The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the route-3 layout check confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
 
-Note that the LEF abstract covers M1 to M7 over the whole die, the keep-out included. A chip tool that reads only the abstract therefore sees no room for the sensor. The keep-out is in the DEF as a placement blockage and as routing blockages on M1 to M4.
+The LEF abstract leaves M1 to M4 open over the keep-out, and the DEF holds it as a placement blockage and as routing blockages on M1 to M4. The sensor must be placed as a fixed instance in the opening (see Hand-off views).
 
 Test
 ----
@@ -311,7 +311,7 @@ With ``test_mode`` high the reset synchronizers are bypassed, so the tester driv
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/flow/views`` and checks them against the DEF. ``make signoff`` runs it after the sign-off run.
+``make views`` writes the views of the final layout into ``build/flow/views`` and checks them against the final DEF and the last sign-off run. ``make signoff`` runs it after the sign-off run, and ``make check-views`` repeats the check alone. The sign-off run is read from ``build/signoff/full`` unless ``SIGNOFF_DIR`` names another folder. Build outputs are not kept in the repository, and ``make`` rebuilds them from a checkout.
 
 .. list-table::
    :header-rows: 1
@@ -325,17 +325,49 @@ Hand-off views
    * - Liberty timing models
      - ``ec_engine_SS.lib``, ``ec_engine_FF.lib``, ``ec_engine_TT.lib``
    * - netlist
-     - ``ec_engine.v`` (without fill and tap cells)
+     - ``ec_engine.v`` (scan chains stitched, without fill and tap cells)
    * - parasitics
-     - ``ec_engine.spef``
+     - ``ec_engine.spef``, with the copies ``ec_engine_SS.spef``, ``ec_engine_FF.spef`` and ``ec_engine_TT.spef``
    * - constraints
-     - ``ec_engine.sdc`` (functional mode, flat, clocks propagated), and ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc`` by mode
+     - ``ec_engine_func.sdc``, ``ec_engine_shift.sdc``, ``ec_engine_capture.sdc``, and ``ec_engine.sdc``, which is the ``func`` file
 
-The SDC files are for the macro's own runs. ``func.sdc`` takes its port budgets from the procedure ``at_mean_arrival`` of the installed sign-off command, so a chip flow that reads it needs that installation. Build outputs are not kept in the repository, and ``make`` rebuilds them from a checkout.
+The platform's extraction rules have a single corner, so the three corner SPEF files are copies of one extraction, as in sign-off. They differ in name only.
 
-The LEF covers M1 to M7 over the whole die and leaves M8 and M9 to the supply pins, whose straps are the block's ``VDD`` and ``VSS`` pins.
+Each SDC file holds the constraints of its mode, read on the final parasitics and written out flat with the clocks propagated. A chip flow therefore reads it without this repository or the sign-off command. The port budgets count from a reference register that is chosen over SS and FF together, while sign-off chooses one for each corner and mode. A flat file can thus name another register than the sign-off reports do (in route-3, ``u_ingest.port_count[1]`` for ``clk`` in the ``func`` file, against ``u_acc_file.g_entry[1].rows[446]`` at SS in sign-off).
 
-Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. The clock ports have no driving cell while a model is written, since the model would count that cell's delay into every arc (50 ps on ``clk`` at SS).
+The LEF covers M1 to M7 over the die and leaves M8 and M9 to the supply pins, whose straps are the block's ``VDD`` and ``VSS`` pins. Over the thermal sensor keep-out, M1 to M4 and the Vt implant layers are left open, as the DEF's blockages show. M5 to M7 stay covered there, because the block's own signal wires cross the keep-out on those layers. The macro's outline is still a rectangle, so a chip placer will not put the sensor into the opening by itself. It must be placed as a fixed instance, with its own spacing to the block's shapes at the edge of the opening.
+
+Each Liberty model is written in an OpenROAD session that loads only its own corner, because with several corners loaded the fast model takes its clock-to-output from the slow corner and hides hold misses at the chip level. Three settings differ from the block's own constraints while a model is written:
+
+- Every input, the clock pins included, keeps the edge rate that the ``BUFx2_ASAP7_75t_R`` driving cell gives it, but not the cell's delay, since the chip times its own driver up to the pin. On ``clk`` at SS, an ideal clock edge made the clock-to-output about 8 ps faster than sign-off, and the driving cell's delay about 9 ps slower.
+- The 10 fF load on the outputs is left out. The writer keeps that load in the delay to each output and then adds the chip's load from the table on top, which counted it twice (27 ps on ``scan_out[7]`` at SS).
+- The models carry no derates, because a chip timer applies its own.
+
+The area in each model is the die's, the leakage is the block's at that corner, and ``VDD`` and ``VSS`` are pg_pin groups. Every input has its pin capacitance. Each port with a budget in the ``func`` file has setup and hold against its clock if it is an input, and a clock-to-output if it is an output. The ring ports, ``scan_in[7]`` and ``scan_out[7]`` are timed against ``ring_clk``, and all other timed ports against ``clk``.
+
+The check holds the views to the final DEF in pins with their layers and shapes, supply straps, obstructions against the keep-out, ports, directions, area and clock pins. Every port of a model must be timed against the clock of its delays in the ``func`` file, and every object that an SDC file names must be in the DEF or the netlist. Against sign-off, the check first confirms from the run's record that it ran on the same GDS. It then compares one output of each clock at every corner, at the sign-off load of 10 fF and the pin's own capacitance. The model's clock-to-output, scaled by the 5% late derate of sign-off, must lie within 5 ps of the sign-off arrival at the port less its arrival at the clock pin. A missing sign-off file fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - leakage (mW)
+     - ``par_tvalid``, derated model and sign-off (ps)
+     - ``ring_out_valid``, derated model and sign-off (ps)
+   * - SS
+     - 1.60
+     - 583.3, 583.7
+     - 320.5, 319.5
+   * - TT
+     - 1.09
+     - 421.7, 422.0
+     - 225.2, 224.4
+   * - FF
+     - 1.07
+     - 330.3, 330.6
+     - 170.4, 169.4
+
+All figures in the table are route-3's.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves every corner with a 10% derate. The SRAM timing inside the macro (the read of about 240 ps at SS, the slack of paths into and out of the banks and the hold at the SRAM inputs) is therefore an estimate, and so is every model figure that depends on it.
 

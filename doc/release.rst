@@ -59,6 +59,6 @@ Known limitations
 -----------------
 
 - The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
-- The LEF abstract covers M1 to M7 over the whole die, the thermal sensor keep-out included. The keep-out is given in the integration notes and in the DEF.
+- The LEF abstract leaves M1 to M4 open over the thermal sensor keep-out, but the macro's outline is a plain rectangle, so the sensor must be placed in the opening as a fixed instance. The keep-out is given in the integration notes and in the DEF.
 - ``func.sdc`` takes its port budgets from the installed sign-off command, so a flow that reads it needs that installation.
 - Open items of the release run: *release run* (``signoff/pending``).

@@ -5,18 +5,45 @@ set top $::env(DESIGN_TOP)
 if {$view eq "lef"} {
   read_db $::env(FLOW_DIR)/6_final.odb
   set block [ord::get_db_block]
+  set die [$block getDieArea]
+
+  # SENSOR KEEP-OUT
+  set keepout {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      lappend keepout [$blockage getBBox]
+    }
+  }
+  if {[llength $keepout] != 1} {
+    error "[llength $keepout] hard placement blockages, expected the sensor keep-out alone"
+  }
+  set keepout [lindex $keepout 0]
+  set keep_x0 [$keepout xMin]
+  set keep_y0 [$keepout yMin]
+  set keep_x1 [$keepout xMax]
+  set keep_y1 [$keepout yMax]
 
   # LEF ABSTRACT
-  # M1 to M7 and the Vt implants are covered over the whole die, since the
-  # block's own wiring fills them. The cover goes into the open database only
-  # and is never saved. -bloat_occupied_layers would cover M8 and M9 too and
-  # leave the chip no routing layer over the macro.
-  set die [$block getDieArea]
+  # The block's own obstructions, which are those of the keep-out on M1 to
+  # M4, are removed so that the opening reaches the abstract. M1 to M7 and the
+  # Vt implants are then covered over the whole die, except the keep-out on
+  # M1 to M4 and the implants, where the block has no cells and no wiring.
+  # The covers go into the open database only and are never saved.
+  # -bloat_occupied_layers would cover M8 and M9 too and leave the chip no
+  # routing layer over the macro.
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach layer [[ord::get_db_tech] getLayers] {
     set type [$layer getType]
     set level [$layer getRoutingLevel]
-    if {$type eq "IMPLANT" || ($type eq "ROUTING" && $level >= 1 && $level <= 7)} {
+    if {$type eq "ROUTING" && $level >= 5 && $level <= 7} {
       odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    } elseif {$type eq "IMPLANT" || ($type eq "ROUTING" && $level >= 1 && $level <= 4)} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $keep_y0
+      odb::dbObstruction_create $block $layer [$die xMin] $keep_y1 [$die xMax] [$die yMax]
+      odb::dbObstruction_create $block $layer [$die xMin] $keep_y0 $keep_x0 $keep_y1
+      odb::dbObstruction_create $block $layer $keep_x1 $keep_y0 [$die xMax] $keep_y1
     }
   }
   set lef_file $handoff_dir/$top.lef
@@ -48,19 +75,20 @@ if {$view eq "lef"} {
   puts $handle [join $kept "\n"]
   close $handle
 
-} elseif {$view eq "sdc"} {
+} elseif {$view in {func shift capture}} {
   source [file join [file dirname [info script]] setup.tcl]
   read_db $flow_dir/6_final.odb
 
-  # FUNCTIONAL CONSTRAINTS
-  # Both corners on the final parasitics, as in the final stage. The file is
-  # written out flat, so that its port budgets no longer need the sign-off
-  # installation.
+  # MODE CONSTRAINTS
+  # Both corners on the final parasitics, as in the final stage, so the
+  # reference register of each port budget is the one nearest the mean at SS
+  # and FF together. The file is written out flat, so that its port budgets
+  # no longer need the sign-off installation.
   read_spef -corner SS $flow_dir/6_final.spef
   read_spef -corner FF $flow_dir/6_final.spef
   set ::clock_tree_built 1
-  read_sdc constraints/func.sdc
-  write_sdc -no_timestamp $handoff_dir/$top.sdc
+  read_sdc constraints/$view.sdc
+  write_sdc -no_timestamp $handoff_dir/${top}_$view.sdc
 
 } elseif {$view in {SS FF TT}} {
   set platform $::env(PLATFORM_DIR)
@@ -88,11 +116,11 @@ if {$view eq "lef"} {
   read_db $flow_dir/6_final.odb
   read_spef $flow_dir/6_final.spef
 
-  # CONSTRAINTS WITHOUT A CLOCK DRIVER
-  # The functional constraints are read from a copy that leaves the clock
-  # ports without a driving cell. write_timing_model counts the clock driver
-  # into every arc of the model (50 ps on clk at SS), while the chip drives
-  # the pin from its own tree.
+  # CONSTRAINTS WITHOUT THE OUTPUT LOAD
+  # The functional constraints are read from a copy without the 10 fF on the
+  # outputs. write_timing_model keeps that load in the delay to each output
+  # and then adds the chip's load from the table on top, which counted it
+  # twice (27 ps on a 10 fF output at SS).
   set sdc_dir [exec mktemp -d]
   try {
     foreach file [glob constraints/*.sdc] {
@@ -101,9 +129,8 @@ if {$view eq "lef"} {
     set handle [open $sdc_dir/engine.sdc r]
     set text [read $handle]
     close $handle
-    set pattern {(set_driving_cell [^\n]*)\[all_inputs\]}
-    if {[regsub -all $pattern $text {\1[all_inputs -no_clocks]} text] != 1} {
-      error "engine.sdc has no single set_driving_cell on all_inputs to take off the clock ports"
+    if {[regsub -all -line {^set_load [^\n]*\[all_outputs\]$} $text {} text] != 1} {
+      error "engine.sdc has no single set_load on all_outputs to leave out"
     }
     set handle [open $sdc_dir/engine.sdc w]
     puts -nonewline $handle $text
@@ -115,10 +142,44 @@ if {$view eq "lef"} {
     file delete -force $sdc_dir
   }
 
+  # INPUT EDGES
+  # Every input, clocks included, keeps the edge rate that the driving cell
+  # of the constraints gives it, but not the cell's delay, since the chip
+  # times its own driver up to the pin. On clk at SS, an ideal edge made the
+  # clock-to-output about 8 ps faster than sign-off, and the driver's delay
+  # about 9 ps slower. The timer has no command that takes a driving cell off
+  # a port, so the low-level call with no cell does it.
+  sta::worst_slack_cmd max
+  set inputs [all_inputs]
+  foreach port $inputs {
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set slew($port,$edge,$side) [expr {[$vertex slew $edge $side] * 1e12}]
+      }
+    }
+  }
+  foreach port $inputs {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set_input_transition -$edge -$side $slew($port,$edge,$side) $port
+      }
+    }
+  }
+
+  # LEAKAGE
+  # The model carries the block's leakage at this corner, in the pW of the
+  # written library. Index 2 of the design totals is leakage, in W.
+  set leakage [expr {[lindex [sta::design_power [sta::find_scene $corner]] 2] * 1e12}]
+  if {!($leakage > 0)} {
+    error "no leakage at $corner"
+  }
+
   set lib_file $handoff_dir/${top}_$corner.lib
   write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $lib_file
 
-  # AREA AND SUPPLY PINS
+  # AREA, LEAKAGE AND SUPPLY PINS
   # The writer gives the area of the cells, without its semicolon, and the
   # supply ports as plain inputs. The area is set to the die's, and the
   # supplies become pg_pin groups at the library's nominal voltage, so that a
@@ -131,7 +192,8 @@ if {$view eq "lef"} {
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
-  if {[regsub {\n( +)area : [0-9.]+ *;?\n} $text "\n\\1area : $die_area;\n" text] != 1} {
+  set leakage [format %.1f $leakage]
+  if {[regsub {\n( +)area : [0-9.]+ *;?\n} $text "\n\\1area : $die_area;\n\\1cell_leakage_power : $leakage;\n" text] != 1} {
     error "no area in $lib_file"
   }
 
@@ -166,5 +228,5 @@ if {$view eq "lef"} {
   close $handle
 
 } else {
-  error "VIEW must be lef, sdc, SS, FF or TT, not $view"
+  error "VIEW must be lef, func, shift, capture, SS, FF or TT, not $view"
 }
