@@ -104,36 +104,7 @@ set masters_before [inst_masters]
 
 global_route -start_incremental
 
-# CLOCK PIN SLEW
-# A leaf net that reaches a register far from its other sinks can leave that
-# clock pin over the 60 ps limit at TT. Each clock pin over 50 ps at SS gets a
-# buffer halfway along the wire from its leaf driver, which quarters the
-# wire's delay on both halves.
-set clock_buffers 0
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= 50.0} continue
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set sink_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
-  set x [expr {([$sink_box xMin] + [$sink_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
-  set y [expr {([$sink_box yMin] + [$sink_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
-  incr clock_buffers
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers
-}
-
-# REPAIR
-# Slew and capacitance first, then setup at SS and hold at FF, with a small
-# margin for the change from these estimates to the extracted wires.
-repair_design -slew_margin 5 -cap_margin 5
-
-# SLEW ON EXTRACTED WIRES
-# repair_design judges slew on its own wire estimate, which runs low against
-# the extracted wires: on route-3 it left 44 of 78 pins over the limit in the
-# extracted view. Each driver of a pin still over 95% of the limit gets the
-# next drive strength of its own cell, and a flop or a cell without a
-# stronger twin gets a buffer beside it.
+# Next drive strength of a cell's own family and Vt, outside the don't-use list.
 proc stronger_master {master} {
   if {![regexp {^(.*x)(\d+)(p\d+)?(f?)_ASAP7_75t_(L|R|SL)$} $master -> stem drive fraction suffix vt]} {
     return ""
@@ -159,6 +130,51 @@ proc stronger_master {master} {
   return $best
 }
 
+# CLOCK PIN SLEW
+# A leaf net that reaches a register far from its other sinks can leave that
+# clock pin over the 60 ps limit at TT. The leaf driver of each clock pin over
+# 50 ps at SS gets its next drive strength, which keeps the leaf's routed wire
+# and its extracted parasitics. A buffer inserted on the wire instead makes a
+# new net that the repair below times without parasitics: in run route-5 one
+# such BUFx4 delayed its flop's clock by about 37 ps, and hold at FF missed by
+# 9.2 ps behind it. Only a driver without a stronger twin gets a buffer
+# halfway along the wire to the pin.
+set clock_resized {}
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 50.0} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set driver_cell [get_cells -of_objects $driver]
+  set driver_name [get_full_name $driver_cell]
+  if {$driver_name in $clock_resized} continue
+  set stronger [stronger_master [get_property $driver_cell ref_name]]
+  if {$stronger ne ""} {
+    puts "clock pin [get_full_name $pin]: [get_property $driver_cell ref_name] $driver_name -> $stronger"
+    replace_cell $driver_cell $stronger
+    lappend clock_resized $driver_name
+    continue
+  }
+  set sink_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  set driver_box [[sta::sta_to_db_inst $driver_cell] getBBox]
+  set x [expr {([$sink_box xMin] + [$sink_box xMax] + [$driver_box xMin] + [$driver_box xMax]) / 4.0 / $dbu}]
+  set y [expr {([$sink_box yMin] + [$sink_box yMax] + [$driver_box yMin] + [$driver_box yMax]) / 4.0 / $dbu}]
+  incr clock_buffers
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name clkbuf_eco_$clock_buffers -net_name clknet_eco_$clock_buffers
+}
+
+# REPAIR
+# Slew and capacitance first, then setup at SS and hold at FF, with a small
+# margin for the change from these estimates to the extracted wires.
+repair_design -slew_margin 5 -cap_margin 5
+
+# SLEW ON EXTRACTED WIRES
+# repair_design judges slew on its own wire estimate, which runs low against
+# the extracted wires: on route-3 it left 44 of 78 pins over the limit in the
+# extracted view. Each driver of a pin still over 95% of the limit gets the
+# next drive strength of its own cell, and a flop or a cell without a
+# stronger twin gets a buffer beside it.
 proc extracted_slew_drivers {} {
   set drivers {}
   sta::redirect_string_begin
@@ -273,6 +289,7 @@ report_stage eco
 
 set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
+puts $report [format "clock resized    %d" [llength $clock_resized]]
 puts $report [format "clock buffers    %d" $clock_buffers]
 puts $report [format "slew resized     %d" $slew_resized]
 puts $report [format "slew buffers     %d" $slew_buffers]

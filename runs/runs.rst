@@ -85,3 +85,30 @@ Runs
      - 0
      - 0 router violations, DRC pass
      - 87,166 cells, 57.5%
+   * - place-6
+     - 7d3eb02 (scripts), route-3's netlist
+     - placement with the datapath regions
+     - +17.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 22,021 um2 placed (56%)
+   * - route-4
+     - 7d3eb02
+     - global route with the regions, stopped with overflow
+     - +0.9 after the tree
+     - not read
+     - +5.0 ps at FF after the tree
+     - not removed after 38 extra iterations
+     - not run
+     - not read
+   * - route-5
+     - 7d3eb02
+     - routed, ECO, GDS; sign-off lost with the machine
+     - +4.1
+     - 0
+     - -9.2 ps at FF, 1 endpoint
+     - 0
+     - 0 router violations, DRC not run
+     - 85,826 cells
