@@ -130,15 +130,39 @@ proc stronger_master {master} {
   return $best
 }
 
+# Next drive strength of a clock buffer of the same Vt, with or without the
+# f variant (the tree's leaves are BUFx16f, whose next size is BUFx24).
+proc stronger_clock_buffer {master} {
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib_cell [get_lib_cells -quiet BUFx*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_} $name -> other_drive]} continue
+    set barred 0
+    foreach pattern $::base_dont_use {
+      if {[string match $pattern $name]} { set barred 1 }
+    }
+    if {$barred} continue
+    if {$other_drive > $drive && $other_drive < $best_drive} {
+      set best $name
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
 # CLOCK PIN SLEW
 # A leaf net that reaches a register far from its other sinks can leave that
 # clock pin over the 60 ps limit at TT. The leaf driver of each clock pin over
-# 50 ps at SS gets its next drive strength, which keeps the leaf's routed wire
-# and its extracted parasitics. A buffer inserted on the wire instead makes a
-# new net that the repair below times without parasitics: in run route-5 one
-# such BUFx4 delayed its flop's clock by about 37 ps, and hold at FF missed by
-# 9.2 ps behind it. Only a driver without a stronger twin gets a buffer
-# halfway along the wire to the pin.
+# 50 ps at SS gets its next drive strength, which keeps the leaf's routed
+# wire and its extracted parasitics. A buffer inserted on the wire instead
+# makes a new net that the repair below times without wire: in run route-5
+# one such BUFx4 delayed its flop's clock by about 37 ps, and hold at FF
+# missed by 9.2 ps behind it. Only a driver without a stronger size gets a
+# buffer halfway along the wire to the pin.
 set clock_resized {}
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
@@ -148,7 +172,7 @@ foreach pin [all_registers -clock_pins] {
   set driver_cell [get_cells -of_objects $driver]
   set driver_name [get_full_name $driver_cell]
   if {$driver_name in $clock_resized} continue
-  set stronger [stronger_master [get_property $driver_cell ref_name]]
+  set stronger [stronger_clock_buffer [get_property $driver_cell ref_name]]
   if {$stronger ne ""} {
     puts "clock pin [get_full_name $pin]: [get_property $driver_cell ref_name] $driver_name -> $stronger"
     replace_cell $driver_cell $stronger
