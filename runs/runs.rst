@@ -112,3 +112,12 @@ Runs
      - 0
      - 0 router violations, DRC not run
      - 85,826 cells
+   * - route-6
+     - ec440f7
+     - detailed route (session ended), global-route figures as route-5
+     - +4.4 at global route
+     - 0
+     - +10.4 ps at FF at global route
+     - 0
+     - not reached
+     - 85,767 cells at global route
