@@ -337,7 +337,7 @@ The latency run measures it on one stripe at k = 4 and m = 4 with ``par_tready``
 
 The testbench itself drives and watches only the ports, because the sign-off builds of it may not look inside the design. ``tb/run_bench.sh`` adds a read probe (``tb/read_probe.sv``), bound into every ``sram_bank``, which records the time and address of each read as the SRAM samples it on its own clock pin. The latency run then measures the whole interval, from the probe's last read of slot 127 to the edge that loads row m - 1 into the ``par_`` output register. That is the edge before the beat is first seen at the port, since the port is driven straight from the register. The run fails when the interval is over 8 cycles, and with the probe built in it prints the measured interval as the figure.
 
-Without the probe, as in sign-off's own runs, the figure still comes from the port. The run counts from the host handshake of the last beat and subtracts a front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). Every probe run measures that depth as well and fails when it is not five, so a change in the front of the pipeline stops ``make bench`` before it can move sign-off's figure unseen. On the current RTL the probe sees the read five edges after the handshake and the row 3 load seven edges after the read.
+Without the probe, as in sign-off's own runs, the figure still comes from the port. The run counts from the host handshake of the last beat and subtracts a front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). Every probe run measures that depth as well and fails when it is not five, so a change in the front of the pipeline stops ``make bench`` before it can move sign-off's figure unseen. On the current RTL the probe sees the read five edges after the handshake and the row 3 load seven edges after the read. With one register stage planted behind the SRAM read the run reports 8 and passes, since 8 cycles are within the limit, and with two it fails. With one planted ahead of the read the front-depth check fails (run bench-3).
 
 We checked both failures on scratch copies of the RTL. One register added after the lane products gives 8 cycles, which is still inside the limit, and two give 9, which fails the run. A register on the scheduler's view of ``ctx_slots`` moves the read to six edges after the handshake, which fails the front depth check while the interval stays at 7.
 
