@@ -26,3 +26,5 @@ Result at the end of the session
 --------------------------------
 
 Global route gave the same figures as route-5's, since nothing before the ECO changed: setup +4.4 ps at SS, hold +10.4 ps at FF, 6,314 hold buffers (4.10% of the standard-cell area), SLVT 3.6% of 85,767 cells, and ``clk`` latency 262.8 to 432.3 ps at SS (spread 169.5 ps). Detailed routing was in its first passes when the session ended, so the ECO change, the final layout and the sign-off run of this configuration are not measured. The hot-spot map of the placement (``make hotspot-place``, the same placement as route-5's) is ``route-6/power_map_placed.png``: its hottest tile (2,618 mW/mm2) is in the ``host_rx`` input stage at the west pins, 38.6 um from the keep-out, the next three are the write-data repeaters in the bank 4/5 channel and lane 0 in the bank 3/4 gap, and the lane 1 tile beside the keep-out reaches 91% of the hottest.
+
+Detailed routing was started again from the kept global-route database and was stopped once more after 40 minutes, in its first pass at 80% with 12,244 violations, to leave the memory to release-1 (below the limit of the machine, two detailed routes do not fit side by side). Release-1 builds the same scripts from a clean checkout, so its record carries the ECO change's first measurement.

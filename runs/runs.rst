@@ -114,7 +114,7 @@ Runs
      - 85,826 cells
    * - route-6
      - ec440f7
-     - detailed route (session ended), global-route figures as route-5
+     - detailed route (stopped twice), global-route figures as route-5
      - +4.4 at global route
      - 0
      - +10.4 ps at FF at global route
