@@ -33,7 +33,7 @@ Release figures
 Views
 -----
 
-``make views`` writes these files into ``build/flow/views`` from the final layout and checks them against the DEF.
+``make views`` writes these files into ``build/flow/views`` from the final layout and checks them against the final DEF and the sign-off run. The integration notes describe each view.
 
 .. list-table::
    :header-rows: 1
@@ -47,18 +47,16 @@ Views
    * - Liberty timing models
      - ``ec_engine_SS.lib``, ``ec_engine_FF.lib``, ``ec_engine_TT.lib``
    * - netlist
-     - ``ec_engine.v`` (without fill and tap cells)
+     - ``ec_engine.v`` (scan chains stitched, without fill and tap cells)
    * - parasitics
-     - ``ec_engine.spef``
+     - ``ec_engine.spef``, with a copy for each corner
    * - constraints
-     - ``ec_engine.sdc`` (functional mode, flat, clocks propagated)
-
-The mode constraints ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc`` are delivered with the sources.
+     - ``ec_engine_func.sdc``, ``ec_engine_shift.sdc``, ``ec_engine_capture.sdc`` (flat, clocks propagated), and ``ec_engine.sdc``, which is the ``func`` file
 
 Known limitations
 -----------------
 
 - The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
 - The LEF abstract leaves M1 to M4 open over the thermal sensor keep-out, but the macro's outline is a plain rectangle, so the sensor must be placed in the opening as a fixed instance. The keep-out is given in the integration notes and in the DEF.
-- ``func.sdc`` takes its port budgets from the installed sign-off command, so a flow that reads it needs that installation.
+- The mode constraints under ``constraints/`` take their port budgets from the installed sign-off command, so a flow that reads them needs that installation. The flat SDC views do not.
 - Open items of the release run: *release run* (``signoff/pending``).

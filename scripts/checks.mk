@@ -59,3 +59,16 @@ unit-cells: $(UNIT_NETLIST) $(call stamp,scripts/unit_cells.tcl scripts/check_li
 	mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) SYNTH_NETLIST=$(UNIT_NETLIST) THREADS=$(CHECK_THREADS) \
 	  $(CHECK_RUN) scripts/unit_cells.tcl -log $(CHECK_DIR)/unit_cells.log
+
+# CLOCK ARRIVALS
+# Figures for the integration notes, one session a corner.
+ARRIVAL_CORNERS ?= SS TT FF
+
+.PHONY: clock-arrivals
+clock-arrivals: $(ARRIVAL_CORNERS:%=$(CHECK_DIR)/clock_arrivals_%.txt)
+	cat $^
+
+$(CHECK_DIR)/clock_arrivals_%.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(call stamp,scripts/clock_arrivals.tcl constraints/func.sdc constraints/engine.sdc)
+	mkdir -p $(CHECK_DIR)
+	CORNER=$* OUT=$@ FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/clock_arrivals.tcl -log $(CHECK_DIR)/clock_arrivals_$*.log || { rm -f $@; exit 1; }
