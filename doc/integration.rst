@@ -3,7 +3,7 @@ ec_engine integration notes
 
 ``ec_engine`` is a flat hard macro on ASAP7 that checks host writes carrying T10 protection information and computes their Reed-Solomon parity. The controller holds four copies, one for each host port group. Each copy has its own ports, including its clock and reset pins, and each holds one node of the register ring. A ring master reaches a copy by the hop count of its requests, so the order of the copies on the ring sets their addresses. The ports and registers are given in the interface specification, and the structure behind them in the plan.
 
-Figures marked route-3 come from the layout and sign-off run of that name. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
+Figures come from run release-1, the layout and sign-off run of release 1.0, unless another run is named. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
 
 Outline
 -------
@@ -13,7 +13,7 @@ The macro is a rectangle of 247.32 um by 166.32 um. This is the core of 243.0 um
 Pins
 ----
 
-Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins are spread over the part of the edge above the SRAM row, from 88.16 um to 162.16 um above the south edge, and north pins from 4.16 um to 243.16 um east of the west edge. Each pin is centred on a routing track of its layer. Each interface holds its buses in bit order with its single-bit control signals in the middle. The table gives the centres of the first and last pin of each interface along its edge, measured from the macro's south-west corner, as they are in the DEF of route-3.
+Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins are spread over the part of the edge above the SRAM row, from 88.16 um to 162.16 um above the south edge, and north pins from 4.16 um to 243.16 um east of the west edge. Each pin is centred on a routing track of its layer. Each interface holds its buses in bit order with its single-bit control signals in the middle. The table gives the centres of the first and last pin of each interface along its edge, measured from the macro's south-west corner, as they are in the DEF of release-1.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ Signal pins sit on the west, east and north edges, with none on the south edge. 
      - 141.516
      - 242.364
 
-The pitch is 0.284 um on the west edge (261 pins), 0.187 um on the east edge (395 pins) and 1.552 um on the north edge (154 pins). The single-bit pins lie at these positions in route-3:
+The pitch is 0.284 um on the west edge (261 pins), 0.187 um on the east edge (395 pins) and 1.552 um on the north edge (154 pins). The single-bit pins lie at these positions:
 
 .. list-table::
    :header-rows: 1
@@ -120,21 +120,21 @@ The chip tree must treat each clock pin as a sink with the macro's insertion del
      - ``clk``, earliest to latest register
      - ``ring_clk``, mean at the registers
    * - SS
-     - 333 ps (route-3)
-     - 320.9 to 407.9 ps (route-3)
-     - 122 ps (route-3)
+     - 251.1 ps
+     - 244.3 to 398.5 ps
+     - 90.9 ps
    * - TT
-     - 251 ps (route-3)
-     - to be filled from the final run
-     - 88 ps (route-3)
+     - 199.3 ps
+     - 189.1 to 317.5 ps
+     - 68.8 ps
    * - FF
-     - 205 ps (route-3)
-     - 169.9 to 230.2 ps (route-3)
-     - 69 ps (route-3)
+     - 173.2 ps
+     - 160.7 to 277.6 ps
+     - 57.6 ps
 
-The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival from the final stage's own report.
+The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival at the registers. Both are read with the constraints' 5% derates, one corner in a session (``make clock-arrivals``).
 
-The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (288.8 to 303.4 ps at SS, 44 to 59 ps ahead of the earliest of them, in route-3), so that the model's flat 50 ps hold time can be met. Our own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and route-3 misses both (see Known misses).
+The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (196.9 to 225.7 ps at SS), so that the model's flat 50 ps hold time can be met. Our own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and release-1 misses both (see Known misses).
 
 Port budgets
 ------------
@@ -197,7 +197,7 @@ What each reset does at every port and register group is given in the interface 
 Supplies
 --------
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9, and the chip grid must land on them. Each ``VSS`` strap has a ``VDD`` strap 0.4 um beyond it to the north or east (centres 2.0 um apart), and the pairs repeat every 10.8 um. The straps cover the core only. Positions are strap centres from the macro's south-west corner, as in the DEF of route-3.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9, and the chip grid must land on them. Each ``VSS`` strap has a ``VDD`` strap 0.4 um beyond it to the north or east (centres 2.0 um apart), and the pairs repeat every 10.8 um. The straps cover the core only. Positions are strap centres from the macro's south-west corner, as in the DEF of release-1.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ Power is taken at TT over the bench's ``workload`` run, eight encode stripes at 
 Thermal sensor keep-out
 -----------------------
 
-The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the route-3 layout check confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the layout check of release-1 confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
 
 The LEF abstract leaves M1 to M4 open over the keep-out, and the DEF holds it as a placement blockage and as routing blockages on M1 to M4. The sensor must be placed as a fixed instance in the opening (see Hand-off views).
 
@@ -291,7 +291,7 @@ The design is full scan with eight chains, stitched by location after placement.
 
    * - chain
      - clock
-     - flops (route-3)
+     - flops
      - ports
    * - 0, 1, 3, 5
      - ``clk``
@@ -306,7 +306,7 @@ The design is full scan with eight chains, stitched by location after placement.
      - 294
      - ``scan_in[7]``, ``scan_out[7]``
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of route-3's final netlist moved a pattern through all eight chains.
+With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of the final netlist of release-1 moved a pattern through all eight chains (@SHIFT@).
 
 Hand-off views
 --------------
