@@ -227,28 +227,28 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of
      - 23 ``VSS``, 22 ``VDD``
      - y = 2.15 to 164.17
 
-The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-3 sign-off measured 2.0 mV (0.29%) on ``VDD`` and 0.27% on ``VSS`` at 80.5 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
+The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Release-1 sign-off measured 2.58 mV (0.37%) on ``VDD`` and 2.50 mV (0.36%) on ``VSS`` at 77.6 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
 
 Power
 -----
 
-Power is taken at TT over the bench's ``workload`` run, eight encode stripes at k = 8 and m = 4 (9,290 ns, 748 nJ in route-3).
+Power is taken at TT over the bench's ``workload`` run, eight encode stripes at k = 8 and m = 4, by the sign-off run of release-1. The split by part is summed from its power of each instance.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW, route-3)
-   * - clock network
-     - 9.2
+     - power (mW)
+   * - clock buffers and clock gates
+     - 6.3
    * - registers
      - 9.5
    * - combinational cells
-     - 13.8
+     - 13.7
    * - SRAMs, with 3 mW each added to the model's figure
      - 48.0 (estimate)
    * - total
-     - 80.5 (estimate)
+     - 77.6 (estimate)
    * - of which leakage
      - 1.1
 
@@ -306,7 +306,7 @@ The design is full scan with eight chains, stitched by location after placement.
      - 294
      - ``scan_in[7]``, ``scan_out[7]``
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of the final netlist of release-1 moved a pattern through all eight chains (@SHIFT@).
+With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of the final netlist of release-1 moved a pattern through all eight chains.
 
 Hand-off views
 --------------
@@ -374,9 +374,9 @@ The ``fakeram_256x128`` Liberty has a single typical view, which serves every co
 Known misses
 ------------
 
-These items are open in route-3 and are listed in ``signoff/pending``.
+These items are open in release-1 and are listed in ``signoff/pending``.
 
-- Hold at FF misses by 3.2 ps on 8 of 19,023 endpoints in every mode, on scan inputs of accumulator rows. Setup is met with +9.2 ps at SS. The ECO stage repaired both on its estimate, but its detailed route stopped on a pin without an access point (DRT-1231), so route-3 was finished without it.
-- 78 pins are over the slew limit of 0.32 ns at SS (16 at TT, 8 at FF), the worst at 0.382 ns. The same ECO stage repairs them.
-- The gate-level runs ``core_reset``, ``ring_reset``, ``ring_access`` and ``profiles`` fail on both netlists from random and all-ones start states, while all twelve runs pass on the RTL. The failures are ring responses that do not match their requests, a flit lost after a ring reset and stray flits. Some state on the ring side that a reset does not clear has not been traced yet.
-- The ``clk`` tree has 86.9 ps of skew at SS over the registers against our budget of 60 ps, and 407.9 ps of insertion delay to the latest register against 350 ps. The late tail is about 1% of the registers, lane input flops in the SRAM channels behind long leaf wires.
+- Hold at FF misses by 3.1 ps on 1 of 19,023 endpoints in every mode, a scan input inside lane 0 (``g_lane[0].u_gf_lane.beat_data[45]``). Setup is met with +3.2 ps at SS.
+- One pin is over the slew limit of 0.32 ns at SS (0.3222 ns, a write-data repeater of bank 0), and one register clock pin is over the 60 ps clock-slew limit at TT (61.1 ps, in the accumulator file).
+- The ``clk`` tree has 154.2 ps of skew at SS over the registers against our budget of 60 ps, and 398.5 ps of insertion delay to the latest register against 350 ps. The late tail is lane flops deep in the channel between banks 3 and 4, behind long leaf and level-4 wires.
+- The hottest standard-cell tile at the workload is not within 20 um of the sensor keep-out (the hottest tile is in the write-data repeaters between banks 4 and 5, 93.7 um away, and the lane 1 tile beside the keep-out reaches 91% of it), so the sensor does not sit on the datapath hot spot.

@@ -121,3 +121,12 @@ Runs
      - 0
      - not reached
      - 85,767 cells at global route
+   * - release-1
+     - a135ab6 (built), ef4155e (release sign-off)
+     - routed, ECO, GDS, whole sign-off
+     - +3.2
+     - 0
+     - -3.1 ps at FF, 1 endpoint
+     - 0
+     - 0 router violations, DRC pass
+     - 85,787 cells, 57.1%
