@@ -355,19 +355,19 @@ The check holds the views to the final DEF in pins with their layers and shapes,
      - ``par_tvalid``, derated model and sign-off (ps)
      - ``ring_out_valid``, derated model and sign-off (ps)
    * - SS
-     - 1.60
-     - 583.3, 583.7
-     - 320.5, 319.5
+     - 1.75
+     - 500.3, 500.6
+     - 289.0, 287.3
    * - TT
-     - 1.09
-     - 421.7, 422.0
-     - 225.2, 224.4
+     - 1.12
+     - 368.8, 369.0
+     - 207.3, 205.4
    * - FF
-     - 1.07
-     - 330.3, 330.6
-     - 170.4, 169.4
+     - 1.09
+     - 298.0, 298.3
+     - 161.1, 159.3
 
-All figures in the table are route-3's.
+All figures in the table are release-1's, from the views check of ``make signoff``.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves every corner with a 10% derate. The SRAM timing inside the macro (the read of about 240 ps at SS, the slack of paths into and out of the banks and the hold at the SRAM inputs) is therefore an estimate, and so is every model figure that depends on it.
 

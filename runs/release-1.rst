@@ -85,6 +85,6 @@ Own checks
    * - hot spot (final layout)
      - fail: hottest tile 3,660.9 mW/mm2 in the write-data repeaters between banks 4 and 5 (``u_stripe_buffer`` 47%), 93.7 um from the keep-out; the lane 1 tile beside the keep-out is second at 3,317.9 mW/mm2 (91%); map in ``release-1/power_map.png``
    * - hand-off views and their check
-     - @VIEWS@
+     - pass: every view written, and the check passes (Liberty clock-to-output within 2.0 ps of sign-off at every corner, leakage 1.75, 1.12 and 1.09 mW at SS, TT and FF)
 
 The layout picture is ``release-1/final.png``.
