@@ -3,7 +3,7 @@ ec_engine release 1.0
 
 ``ec_engine`` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. It is delivered as one flat hard macro on ASAP7 of 247.32 um by 166.32 um, with eight ``fakeram_256x128`` SRAMs, ``clk`` at 941 ps and ``ring_clk`` at 5.0 ns. The ports and registers are given in the interface specification, and pins, supplies, clocks, resets and test in the integration notes.
 
-Release 1.0 is commit a135ab6, built by ``make signoff THREADS=14`` from a clean checkout (run release-1). Its release sign-off (``signoff run signoff/ec_engine.toml --release``) ran on that build at commit ef4155e, which changes no input of the build. The block is not signed off.
+Release 1.0 is commit a135ab6, built by ``make signoff THREADS=14`` from a clean checkout (run release-1). Its release sign-off (``signoff run signoff/ec_engine.toml --release``) ran on that build at commit ef4155e, which changes no input of the build, and gave SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical failed. The block is not signed off.
 
 Release figures
 ---------------

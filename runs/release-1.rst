@@ -88,3 +88,12 @@ Own checks
      - pass: every view written, and the check passes (Liberty clock-to-output within 2.0 ps of sign-off at every corner, leakage 1.75, 1.12 and 1.09 mW at SS, TT and FF)
 
 The layout picture is ``release-1/final.png``.
+
+``make signoff`` ended with status 1, since the sign-off run and the clock-skew, clock-insertion and hot-spot checks fail.
+
+Release sign-off
+----------------
+
+``signoff run signoff/ec_engine.toml --release --out build/signoff/release`` ran at commit ef4155e on the same build, in the working checkout so that the lock could be compared (in the clean checkout the lock check reads "not applicable"). Under ``--release`` the pending rows do not hold a check open::
+
+    SIGNOFF FAIL ec_engine (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

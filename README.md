@@ -2,43 +2,63 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine, flops coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-3/units.png)
+![routed ec_engine of release-1, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/release-1/final.png)
 
-The design is **not signed off**. The RTL is frozen at commit b88de07 with the outline derived from it (core 243.0 um by 162.0 um), and one later RTL change is listed with its reason in the plan. Run route-3 built the design from a clean checkout to a routed GDS and passed 20 sign-off checks. Run route-5 (ECO stage on, SLVT clock tree) reached a routed GDS with 0 router violations, setup +4.1 ps at SS and hold -9.2 ps at FF on one endpoint behind a clock buffer that the ECO had inserted; its sign-off run was lost with the machine that ran it. The ECO now sizes the clock leaf driver instead; run route-6, which carries that change, was in detailed routing when the session ended. The clock tree misses the plan's skew and insertion budgets, and the hottest standard-cell tile lies 38.6 um from the sensor keep-out against 20 um. Each open item is listed in `signoff/pending` with its figure.
+The design is **not signed off**. Release 1.0 was built by `make signoff` from a clean checkout of commit a135ab6 (run release-1): 24 sign-off checks pass, among them the gate-level runs on both netlists, equivalence, DRC, LVS, routing and IR drop, and setup is met by +3.2 ps at SS. Hold at FF misses by 3.1 ps on one endpoint, one pin is 2.2 ps over the slew limit at SS, and one register clock pin is 1.1 ps over the 60 ps clock-slew limit at TT, each caused by the ECO stage and named in `runs/release-1.rst`. The clock tree misses the plan's skew and insertion budgets, and the hottest standard-cell tile lies outside 20 um of the sensor keep-out. Each open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| bench, every run | pass | 12 of 12 runs pass on the RTL | route-3 |
-| gate-level runs | pass on both netlists | all runs pass from zeros, all ones and 32 random starts on the RTL (`make bench`); route-5's sign-off gate-level runs were read passing before its record was lost | route-5 |
-| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-3 |
-| rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 |
-| parity latency | at most 8 cycles | 7 | route-3 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-3 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-3 |
-| cells | about 50,000 | 78,040 synthesized, 87,166 routed, `ACC_SLOTS` = 4 | route-3 |
-| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | route-3 |
-| setup at SS, 941 ps | met | +4.1 ps (route-5 final), +9.2 ps (route-3) | route-5 |
-| hold at FF | met | -9.2 ps, 1 endpoint (route-5 final); -3.2 ps, 8 endpoints (route-3) | route-5 |
-| hold buffers | under 8% of cell area | 4.10% | route-5 |
-| SLVT share | at most 28% of cells | 3.6% | route-5 |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops | route-3 |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-3 |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-3 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-3 |
-| slew | Liberty's limits, 0.32 ns | 0 pins over in the ECO's extracted view (route-5, sign-off not read); 78 pins over at SS in route-3 | route-5 |
-| static IR drop | at most 2.5% per rail | 0.29% (VDD), 0.27% (VSS) at 80.5 mW | route-3 |
-| clock skew, insertion (own budget) | 60 ps, 350 ps | 162.6 ps, 406.9 ps | route-5 |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | 38.6 um (host_rx input stage) | route-6 placement |
+Figures are those of run release-1 (`make signoff THREADS=14` from a clean checkout at commit a135ab6, record in `runs/release-1.rst`) unless another run is named. Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
-Figures name the records under `runs/`. Open items are listed in `signoff/pending`.
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| bench, every run | pass | 16 of 16 items, 12 runs on the RTL, plus every run from all ones and 32 random start states in `make bench` | release-1 | a135ab6 |
+| gate-level runs | pass on both netlists | 24 of 24 | release-1 | a135ab6 |
+| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | release-1 | a135ab6 |
+| rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 | 29a7753 |
+| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | release-1 | a135ab6 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release-1 | a135ab6 |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | release-1 | a135ab6 |
+| cells | about 50,000 | 78,040 synthesized, 85,787 routed, `ACC_SLOTS` = 4 | release-1 | a135ab6 |
+| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | release-1 | a135ab6 |
+| setup at SS, 941 ps | met | +3.2 ps (SRAM paths: estimate) | release-1 | a135ab6 |
+| hold at FF | met | **-3.1 ps, 1 of 19,023 endpoints** | release-1 | a135ab6 |
+| slew | Liberty limits, 0.32 ns | **1 pin at 0.3222 ns at SS** | release-1 | a135ab6 |
+| clock-pin slew at TT | at most 60 ps | **61.1 ps on 1 of 8,942 pins** | release-1 | a135ab6 |
+| hold buffers | under 8% of cell area | 4.10%, none on SRAM inputs | release-1 | a135ab6 |
+| SLVT share | at most 28% of cells | 3.60% | release-1 | a135ab6 |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | release-1 | a135ab6 |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | release-1 | a135ab6 |
+| keep-out | no cells, no M1 to M4 wiring | clear | release-1 | a135ab6 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | release-1 | a135ab6 |
+| static IR drop | at most 2.5% per rail | 0.37% (VDD), 0.36% (VSS) at 77.6 mW (estimate) | release-1 | a135ab6 |
+| power at the workload, TT | none set | 77.6 mW, of which SRAMs 48.0 mW (estimate) | release-1 | a135ab6 |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | **154.2 ps, 398.5 ps** | release-1 | a135ab6 |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,661 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | release-1 | a135ab6 |
+
+Open items are listed in `signoff/pending` with their figures and causes.
 
 ## What is closed and what is open
 
-Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes with the hand-off views (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage and mutants in CI, constraints for the three modes and for the flow, and the flow from synthesis through scan, placement, clock tree, routing, an ECO stage, fill, GDS and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC). CI runs the flow through placement, `signoff run --early` and the floorplan and scan check.
+Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: hold at FF (route-5, behind an ECO clock buffer; the ECO now sizes the leaf driver, not yet run to the end), the slew limit as read by sign-off, the clock tree's own skew and insertion budgets (the late tail is lane flops deep in the gap between banks 3 and 4), the hot spot at the keep-out, and release 1.0 (not made). The hand-off notes still give route-3's figures. Runs and trials are recorded under `runs/`.
+Open: the three sign-off misses above (hold, slew and clock-pin slew, each from the ECO stage, with the next step in `runs/release-1.rst`), the clock tree's skew and insertion budgets (the late tail is lane flops deep in the gap between banks 3 and 4), and the hot spot at the keep-out. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+
+## Release 1.0
+
+Release 1.0 is commit a135ab6. `make signoff THREADS=14` built it from a clean checkout with an empty build folder (run release-1, record in `runs/release-1.rst`, release notes in `doc/release.rst`). `signoff run signoff/ec_engine.toml --release` then ran on that build at commit ef4155e, which changes records and notes only:
+
+```
+SIGNOFF FAIL ec_engine (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The verdict is not SIGNOFF PASS. The listed misses of release 1.0 are:
+
+- hold at FF, -3.1 ps on 1 of 19,023 endpoints (`ec_engine:slack`)
+- slew at SS, 1 pin at 0.3222 ns against 0.32 ns (`ec_engine:electrical`)
+- clock-pin slew at TT, 61.1 ps against 60 ps on 1 of 8,942 register pins (`ec_engine:clocks`)
+- clock skew 154.2 ps and insertion 398.5 ps at SS against the plan's 60 ps and 350 ps (own check)
+- hottest standard-cell tile 93.7 um from the sensor keep-out against 20 um (own check)
 
 ## Tools
 
@@ -62,6 +82,7 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make check-layout` | the project's check of the final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew and insertion |
 | `make check-hotspot` | the standard-cell power map of the final layout at the workload's activity (TT, 10 um tiles) and the hottest tile's distance from the sensor keep-out |
 | `make hotspot-place` | the same map on the placed design |
+| `make clock-arrivals` | the clock arrivals of the final layout at SS, TT and FF for the integration notes |
 | `make unit-cells` | cells and area of the synthesized netlist by unit |
 | `make views` | hand-off views (GDS, LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF for each corner, SDC for each mode) under `build/flow/views` |
 | `make check-views` | compares the views with the final database and the last sign-off run |
