@@ -2,16 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
 read_db $flow_dir/5_3_eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $base_dont_use
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.2
-set_global_routing_layer_adjustment M5-M7 0.15
+source [file join [file dirname [info script]] routed_session.tcl]
 
 # EXTRACTED PARASITICS
 # The first ECO round times the nets that it splits on a placement estimate.

@@ -18,7 +18,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb $(call stamp,flow/cts.tcl flow/se
 	$(FLOW_RUN) flow/cts.tcl -log $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_cts.log || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/grt.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_cts.odb $(call stamp,flow/grt.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	$(FLOW_RUN) flow/grt.tcl -log $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_1_grt.log || { rm -f $@; exit 1; }
 
@@ -29,25 +29,25 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call stamp,flow/route.tcl f
 # then routes the changed nets again in a session of its own.
 # eco_extract.tcl writes 5_2_route.spef.
 $(FLOW_DIR)/5_3_eco_place.odb: $(FLOW_DIR)/5_2_route.odb \
-  $(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
-	$(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_3_extract.log || { rm -f $@; exit 1; }
+  $(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+	export ECO_STAGE=5_2_route; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_3_extract.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco.tcl -log $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_route.tcl flow/setup.tcl)
-	$(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_3_eco_route.log || { rm -f $@; exit 1; }
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_route.tcl flow/eco_common.tcl flow/setup.tcl)
+	export ECO_STAGE=5_3_eco ECO_REPORT=eco; $(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_3_eco_route.log || { rm -f $@; exit 1; }
 
 # The timing round repairs setup and hold once more on the extracted ECO
 # layout, where the nets that the first round split are routed too.
 $(FLOW_DIR)/5_4_eco_timing_place.odb: $(FLOW_DIR)/5_3_eco.odb \
-  $(call stamp,flow/eco_timing_extract.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
-	$(FLOW_RUN) flow/eco_timing_extract.tcl -log $(FLOW_DIR)/logs/5_4_extract.log || { rm -f $@; exit 1; }
+  $(call stamp,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+	export ECO_STAGE=5_3_eco; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_4_extract.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco_timing.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
 
 $(FLOW_DIR)/5_4_eco_timing.odb: $(FLOW_DIR)/5_4_eco_timing_place.odb \
-  $(call stamp,flow/eco_timing_route.tcl flow/eco_common.tcl flow/setup.tcl)
-	$(FLOW_RUN) flow/eco_timing_route.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing_route.log || { rm -f $@; exit 1; }
+  $(call stamp,flow/eco_route.tcl flow/eco_common.tcl flow/setup.tcl)
+	export ECO_STAGE=5_4_eco_timing ECO_REPORT=eco_timing; $(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing_route.log || { rm -f $@; exit 1; }
 
 # ECO=1 (the default) finishes the layout after both ECO rounds, ECO=0 the
 # routed database as it is. Make compares dates only, so remove 6_final.odb
