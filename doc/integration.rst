@@ -134,7 +134,7 @@ The chip tree must treat each clock pin as a sink with the macro's insertion del
 
 The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival at the registers. Both are read with the constraints' 5% derates, one corner in a session (``make clock-arrivals``).
 
-The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (196.9 to 225.7 ps at SS), so that the model's flat 50 ps hold time can be met. Our own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and release-1 misses both (see Known misses).
+The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (196.9 to 225.7 ps at SS), so that the model's flat 50 ps hold time can be met. The plan's own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and release-1 misses both (see Known misses).
 
 Port budgets
 ------------
@@ -378,5 +378,5 @@ These items are open in release-1 and are listed in ``signoff/pending``.
 
 - Hold at FF misses by 3.1 ps on 1 of 19,023 endpoints in every mode, a scan input inside lane 0 (``g_lane[0].u_gf_lane.beat_data[45]``). Setup is met with +3.2 ps at SS.
 - One pin is over the slew limit of 0.32 ns at SS (0.3222 ns, a write-data repeater of bank 0), and one register clock pin is over the 60 ps clock-slew limit at TT (61.1 ps, in the accumulator file).
-- The ``clk`` tree has 154.2 ps of skew at SS over the registers against our budget of 60 ps, and 398.5 ps of insertion delay to the latest register against 350 ps. The late tail is lane flops deep in the channel between banks 3 and 4, behind long leaf and level-4 wires.
+- The ``clk`` tree has 154.2 ps of skew at SS over the registers against the plan's budget of 60 ps, and 398.5 ps of insertion delay to the latest register against 350 ps. The late tail is lane flops deep in the channel between banks 3 and 4, behind long leaf and level-4 wires.
 - The hottest standard-cell tile at the workload is not within 20 um of the sensor keep-out (the hottest tile is in the write-data repeaters between banks 4 and 5, 93.7 um away, and the lane 1 tile beside the keep-out reaches 91% of it), so the sensor does not sit on the datapath hot spot.

@@ -439,7 +439,7 @@ Registers
 Unreset state
 ~~~~~~~~~~~~~
 
-We leave the following registers without a reset on purpose.
+The following registers are left without a reset on purpose.
 
 .. list-table::
    :header-rows: 1

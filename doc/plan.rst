@@ -8,7 +8,7 @@ Data layout
 
 A stripe is k source fragments (k from 1 to 8, with the sustained rate required for 4 to 8) and m parity fragments (0 to 4). Each fragment gives one 2 KiB chunk to the stripe, four sectors of 32 beats, and each fragment of a stripe has a bank of its own.
 
-The host sends the 4k sectors of a stripe interleaved across the fragments. Host sector s goes to fragment ``s mod k`` as chunk sector ``s div k``, so the ingest write moves to the next bank after every sector. We chose this order over chunk by chunk because a chunk-by-chunk order keeps one bank busy with ingest writes for 128 cycles in a row. No slot can read that bank meanwhile, and no accumulator depth hides that (see Throughput).
+The host sends the 4k sectors of a stripe interleaved across the fragments. Host sector s goes to fragment ``s mod k`` as chunk sector ``s div k``, so the ingest write moves to the next bank after every sector. This order was chosen over chunk by chunk because a chunk-by-chunk order keeps one bank busy with ingest writes for 128 cycles in a row. No slot can read that bank meanwhile, and no accumulator depth hides that (see Throughput).
 
 The descriptor, the sector and tuple format and the profiles are defined in the interface specification, sections Stripes and descriptors, Sector format and checks, and Profiles. They are not repeated here.
 
@@ -132,7 +132,7 @@ The datapath to ``regs``: ``prof_busy[p]`` (combinational: profile of a valid co
 Throughput
 ----------
 
-A stripe is encoded while the next one is ingested, which is why each bank holds two chunks. The ingest writes one bank on every cycle of a sector, and we call those 32 cycles a window. A stripe arrives in 4k windows at one beat a cycle, and the engine must finish the 128 slots of the previous stripe in that time, whatever its k.
+A stripe is encoded while the next one is ingested, which is why each bank holds two chunks. The ingest writes one bank on every cycle of a sector, and those 32 cycles are called a window. A stripe arrives in 4k windows at one beat a cycle, and the engine must finish the 128 slots of the previous stripe in that time, whatever its k.
 
 A slot needs one read from each of its stripe's k banks, and no read goes to the bank that the ingest writes that cycle. A slot that finishes inside a window must therefore have read the written bank before the window began, and it holds an accumulator entry from then on. At most ``ACC_SLOTS`` slots can do so, which bounds the rate to ``ACC_SLOTS`` slots a window wherever the written bank belongs to both stripes. The two stripes use 2k of the eight banks, so 2k - 8 banks are common to both. Each is written for four windows, which gives 4(2k - 8) common windows.
 
@@ -189,7 +189,7 @@ The first synthesis runs at 4, the planned value. ``ACC_SLOTS`` is then set to t
 
 The first synthesis at ``ACC_SLOTS = 4`` gave 64,020 logic cells, buffers and inverters aside (run trial-1). That is above 50,000 already, so ``ACC_SLOTS`` stays at 4. No throughput run fails at 4.
 
-The size we give for integration is the cell count of the synthesized netlist. In run route-3 it has 78,040 cells (78,032 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 64,369 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
+The size given for integration is the cell count of the synthesized netlist. In run route-3 it has 78,040 cells (78,032 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 64,369 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
 
 The count is over the estimate for these reasons:
 
@@ -339,7 +339,7 @@ The testbench itself drives and watches only the ports, because the sign-off bui
 
 Without the probe, as in sign-off's own runs, the figure still comes from the port. The run counts from the host handshake of the last beat and subtracts a front depth of five edges (``host_rx``, ``ingest``, the bank write flops, the SRAM write and the second read cycle of the two lanes). Every probe run measures that depth as well and fails when it is not five, so a change in the front of the pipeline stops ``make bench`` before it can move sign-off's figure unseen. On the current RTL the probe sees the read five edges after the handshake and the row 3 load seven edges after the read. With one register stage planted behind the SRAM read the run reports 8 and passes, since 8 cycles are within the limit, and with two it fails. With one planted ahead of the read the front-depth check fails (run bench-3).
 
-We checked both failures on scratch copies of the RTL. One register added after the lane products gives 8 cycles, which is still inside the limit, and two give 9, which fails the run. A register on the scheduler's view of ``ctx_slots`` moves the read to six edges after the handshake, which fails the front depth check while the interval stays at 7.
+Both failures were checked on scratch copies of the RTL. One register added after the lane products gives 8 cycles, which is still inside the limit, and two give 9, which fails the run. A register on the scheduler's view of ``ctx_slots`` moves the read to six edges after the handshake, which fails the front depth check while the interval stays at 7.
 
 Clocks, resets and test
 -----------------------
@@ -403,7 +403,7 @@ The outline is a rectangle whose core is 1.5 times as wide, east to west, as it 
 RTL freeze
 ~~~~~~~~~~
 
-We froze the RTL at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The script stops when a later netlist fills the frozen core to more than 1.5 points off 53%, since the outline would then have to be derived again.
+The RTL was frozen at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The script stops when a later netlist fills the frozen core to more than 1.5 points off 53%, since the outline would then have to be derived again.
 
 Changes after freeze:
 
@@ -537,7 +537,7 @@ Port budgets count from the mean clock arrival at the block's registers. The res
 
 Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
 
-The tree of ``clk`` has two budgets of our own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
+The plan gives the tree of ``clk`` two budgets of its own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
 
 The accumulator rows hang behind four clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops.
 

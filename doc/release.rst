@@ -57,4 +57,4 @@ Known limitations
 - The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
 - The LEF abstract leaves M1 to M4 open over the thermal sensor keep-out, but the macro's outline is a plain rectangle, so the sensor must be placed in the opening as a fixed instance. The keep-out is given in the integration notes and in the DEF.
 - The mode constraints under ``constraints/`` take their port budgets from the installed sign-off command, so a flow that reads them needs that installation. The flat SDC views do not.
-- Open items of release-1, each in ``signoff/pending``: hold at FF -3.1 ps on one endpoint, one pin at 0.3222 ns against the 0.32 ns slew limit at SS, one register clock pin at 61.1 ps against 60 ps at TT, clock skew 154.2 ps and insertion 398.5 ps at SS against our budgets of 60 ps and 350 ps, and the hottest standard-cell tile 93.7 um from the sensor keep-out against 20 um.
+- Open items of release-1, each in ``signoff/pending``: hold at FF -3.1 ps on one endpoint, one pin at 0.3222 ns against the 0.32 ns slew limit at SS, one register clock pin at 61.1 ps against 60 ps at TT, clock skew 154.2 ps and insertion 398.5 ps at SS against the plan's budgets of 60 ps and 350 ps, and the hottest standard-cell tile 93.7 um from the sensor keep-out against 20 um.

@@ -42,4 +42,4 @@ The failing runs printed::
     BENCH FAIL: latency: 9 cycles from the SRAM read to the par_ output register, limit 8 (t=2101.337 ns)
     BENCH FAIL: latency: SRAM read 6 edges after the host handshake, the port figure assumes 5 (t=2101.337 ns)
 
-A stage ahead of the SRAM read is caught by the front-depth check, and the figure itself does not move. A stage behind the read moves the figure, which the run measures correctly. One such stage leaves the block at 8 cycles, which the interface specification still allows, so the run passes it. We list copy A as a change that the bench sees only in the printed figure, not as a failure.
+A stage ahead of the SRAM read is caught by the front-depth check, and the figure itself does not move. A stage behind the read moves the figure, which the run measures correctly. One such stage leaves the block at 8 cycles, which the interface specification still allows, so the run passes it. Copy A is listed as a change that the bench sees only in the printed figure, not as a failure.

@@ -3,7 +3,7 @@ place-2: critical paths shortened in the RTL
 
 Run ``make place THREADS=4`` at commit 7716532, with the functional SDC and before scan flops, as trial-1 was.
 
-Trial-1's placed database had 816 failing endpoints. We grouped them by unit and read the worst path of each group.
+Trial-1's placed database had 816 failing endpoints. They were grouped by unit, and the worst path of each group was read.
 
 .. list-table::
    :header-rows: 1

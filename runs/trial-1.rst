@@ -1,7 +1,7 @@
 trial-1: first full-size synthesis and floorplan
 ================================================
 
-We ran ``make place THREADS=8`` on the first complete RTL at ``ACC_SLOTS = 4``.
+``make place THREADS=8`` ran on the first complete RTL at ``ACC_SLOTS = 4``.
 
 Synthesis (``build/flow/reports/synth_stat.txt``):
 
