@@ -130,7 +130,7 @@ dict for {name buffer} $buffers {
   puts "$name: clocked from [[[$buffer findITerm A] getNet] getName] through [$buffer getName]"
 }
 global_connect
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 estimate_parasitics -placement
 
 # PORT BUDGETS
@@ -164,7 +164,7 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 check_placement -verbose
 global_connect
 

@@ -498,7 +498,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

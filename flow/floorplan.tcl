@@ -70,6 +70,47 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set channel [expr {$channel_offset - $ram_width}]
 set ram_top [expr {$margin + $ram_height}]
 
+# PAIR GAPS
+# The gaps between SRAM pairs face the SRAMs' backs and hold no pin. Without
+# this step the placer fills them with lane registers: in run route-8, 394
+# registers in the gap between banks 3 and 4, half of them in its south half,
+# at the end of clock wires that run 60 um down from the row's top, with the
+# latest 250 register clock pins at SS. PAIR_GAPS = 1 keeps every cell out of
+# them with hard placement blockages, and cuts the rows there so that no tap
+# or end cap stands in them; signals and the clock still cross them above M4.
+if {$::env(PAIR_GAPS)} {
+  set gaps {}
+  for {set pair 0} {$pair < 3} {incr pair} {
+    set gap_x1 [expr {round(($margin + $pair * ($pair_width + $pair_gap) + $pair_width) * $dbu)}]
+    set gap_x2 [expr {$gap_x1 + round($pair_gap * $dbu)}]
+    odb::dbBlockage_create $block $gap_x1 [expr {round($margin * $dbu)}] $gap_x2 [expr {round($ram_top * $dbu)}]
+    lappend gaps [list $gap_x1 $gap_x2]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($ram_top * $dbu)} continue
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set row_x [$box xMin]
+    set start $row_x
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach gap [concat $gaps [list [list $row_end $row_end]]] {
+      lassign $gap gap_x1 gap_x2
+      set sites [expr {($gap_x1 - $start) / $pitch}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$piece $site $start $y $orient HORIZONTAL $sites $pitch
+        incr piece
+      }
+      set start [expr {$row_x + (($gap_x2 - $row_x + $pitch - 1) / $pitch) * $pitch}]
+    }
+  }
+}
+
 # THERMAL SENSOR KEEP-OUT
 # 15 x 15 um with no cells and no wiring on M1 to M4.
 set sensor_x [expr {$margin + $core_width / 4}]

@@ -12,13 +12,17 @@ PLACE_DENSITY ?= 0.60
 # The datapath regions (flow/regions.tcl) are off: with them, global routing
 # of run route-4 had not removed its overflow after 38 extra iterations.
 PLACE_REGIONS ?= 0
+# PAIR_GAPS = 1 keeps cells out of the gaps between SRAM pairs (flow/floorplan.tcl).
+# Run trial-2 took it to global routing: clock spread 55.8 ps at SS against
+# 169.5 ps without it. It stays off until a full run has judged it.
+PAIR_GAPS ?= 0
 
 # The file list comes from design.json once it exists.
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
   python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
   else ls rtl/*.sv; fi)
 
-export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILIZATION PLACE_DENSITY PLACE_REGIONS
+export FLOW_HOME PLATFORM_DIR FLOW_DIR THREADS ACC_SLOTS CLOCK_PERIOD CORE_UTILIZATION PLACE_DENSITY PLACE_REGIONS PAIR_GAPS
 FLOW_RUN = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
   openroad -no_init -no_splash -exit -threads $(THREADS)
 

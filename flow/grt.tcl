@@ -13,7 +13,7 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -30,7 +30,7 @@ repair_timing -hold -hold_margin 15 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt
 
 # ANTENNAS

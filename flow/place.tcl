@@ -36,7 +36,7 @@ buffer_ports
 repair_design -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $dpl_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect

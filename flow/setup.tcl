@@ -37,6 +37,13 @@ set base_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # Limits on the cell mix: SLVT as a share of cells, hold buffers as a share
 # of standard-cell area. Taps, fill, decap and macros count in neither.
 set slvt_limit 0.28
+
+# Legalization reach. With PAIR_GAPS = 1 the gaps between SRAM pairs hold no
+# row, and a repair buffer that placement drops deep in one lies more than
+# 100 rows (27 um) from the nearest site, which stopped the detailed placer
+# (DPL-0036) in run trial-2 until it could reach 400 rows. PAIR_GAPS = 0
+# keeps the placer's default reach of 500 sites and 100 rows.
+set dpl_displacement [expr {$::env(PAIR_GAPS) ? {500 400} : {500 100}}]
 set hold_buffer_limit 0.08
 
 # Latest (max) or earliest (min) rising clock arrival at a pin, in ps, at one corner.

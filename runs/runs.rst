@@ -148,3 +148,12 @@ Runs
      - 0
      - 0 router violations, DRC pass
      - 85,885 cells, 57.1%
+   * - trial-2
+     - 3f0639c with the gaps between SRAM pairs blocked (``PAIR_GAPS = 1``)
+     - global route (withdrawn from the default, record in ``trial-2.rst``)
+     - +5.0
+     - 0
+     - +14.6 ps at FF
+     - 0
+     - not run
+     - 85,722 cells
