@@ -148,6 +148,15 @@ Runs
      - 0
      - 0 router violations, DRC pass
      - 85,885 cells, 57.1%
+   * - route-9
+     - 3f0639c (clean checkout, empty build folder)
+     - routed, two ECO rounds, GDS, whole sign-off
+     - +16.2 in the final report, met in sign-off
+     - 0
+     - met
+     - 0
+     - 0 router violations, DRC pass
+     - 85,885 cells, 57.1% (layout identical to route-8's)
    * - trial-2
      - 3f0639c with the gaps between SRAM pairs blocked (``PAIR_GAPS = 1``)
      - global route (withdrawn from the default, record in ``trial-2.rst``)

@@ -2,39 +2,39 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine of route-8, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-8/final.png)
+![routed ec_engine of route-8 and route-9 (the same layout), cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-8/final.png)
 
-The design is **not signed off** by the project's own measure, although the sign-off command passes. Run route-8 (`runs/route-8.rst`) built the layout with two ECO rounds, the second a timing round on the extracted layout, and `signoff run` gave SIGNOFF PASS on it, with setup met by 16.2 ps at SS and hold by 4.8 ps at FF. The clock tree misses the plan's skew budget (67.0 ps against 60 ps), the hottest standard-cell tile lies 93.7 um from the sensor keep-out against 20 um, and route-8 reused route-7's build folder rather than starting from a clean checkout. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
+The design is **not signed off** by the project's own measure, although the sign-off command passes. Run route-9 (`runs/route-9.rst`) built the layout with `make signoff THREADS=14` from a clean checkout of commit 3f0639c, and `signoff run` gave SIGNOFF PASS on it (28 checks), with setup met by 16.2 ps at SS and hold by 4.8 ps at FF. Its final netlist and DEF are byte for byte those of route-8, which had reused a build folder. The clock tree misses the plan's skew budget (67.0 ps against 60 ps), and the hottest standard-cell tile lies 93.7 um from the sensor keep-out against 20 um. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-7 built the same stages through detailed routing and the ECO stage of commit 029cfdb, and ran every step of `make signoff` on that build (`runs/route-7.rst`). Run route-8 added the ECO timing round of commit 7b07ecb on route-7's build and ran every step of `make signoff` again (`runs/route-8.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); later commits change no step of the flow that `make signoff` runs with its default settings. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | bench, every run | pass | 16 of 16 items, 12 runs on the RTL, plus every run from all ones and 32 random start states in `make bench` | release-1 | a135ab6 |
-| gate-level runs | pass on both netlists | 24 of 24 | route-8 | 7b07ecb |
-| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | release-1 | a135ab6 |
+| gate-level runs | pass on both netlists | 24 of 24 | route-9 | 3f0639c |
+| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-9 | 3f0639c |
 | rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 | 29a7753 |
-| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | release-1 | a135ab6 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | release-1 | a135ab6 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | release-1 | a135ab6 |
-| cells | about 50,000 | 78,040 synthesized, 85,885 routed, `ACC_SLOTS` = 4 | route-8 | 7b07ecb |
+| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-9 | 3f0639c |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-9 | 3f0639c |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-9 | 3f0639c |
+| cells | about 50,000 | 78,040 synthesized, 85,885 routed, `ACC_SLOTS` = 4 | route-9 | 3f0639c |
 | outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | release-1 | a135ab6 |
-| setup at SS, 941 ps | met | +16.2 ps (SRAM paths: estimate) | route-8 | 7b07ecb |
-| hold at FF | met | +4.8 ps | route-8 | 7b07ecb |
-| slew | Liberty limits, 0.32 ns | met, 0 pins over | route-8 | 7b07ecb |
-| clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-8 | 7b07ecb |
-| hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-8 | 7b07ecb |
-| SLVT share | at most 28% of cells | 3.61% | route-8 | 7b07ecb |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | route-8 | 7b07ecb |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-8 | 7b07ecb |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-8 | 7b07ecb |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-8 | 7b07ecb |
-| static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.9 mW (estimate) | route-8 | 7b07ecb |
-| power at the workload, TT | none set | 77.9 mW, of which SRAMs 48.0 mW (estimate) | route-8 | 7b07ecb |
-| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | **67.0 ps**, 311.3 ps | route-8 | 7b07ecb |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-8 | 7b07ecb |
+| setup at SS, 941 ps | met | +16.2 ps (SRAM paths: estimate) | route-9 | 3f0639c |
+| hold at FF | met | +4.8 ps | route-9 | 3f0639c |
+| slew | Liberty limits, 0.32 ns | met, 0 pins over | route-9 | 3f0639c |
+| clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-9 | 3f0639c |
+| hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-9 | 3f0639c |
+| SLVT share | at most 28% of cells | 3.61% | route-9 | 3f0639c |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | route-9 | 3f0639c |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-9 | 3f0639c |
+| keep-out | no cells, no M1 to M4 wiring | clear | route-9 | 3f0639c |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-9 | 3f0639c |
+| static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.9 mW (estimate) | route-9 | 3f0639c |
+| power at the workload, TT | none set | 77.9 mW, of which SRAMs 48.0 mW (estimate) | route-9 | 3f0639c |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | **67.0 ps**, 311.3 ps | route-9 | 3f0639c |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-9 | 3f0639c |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
@@ -42,7 +42,7 @@ Open items are listed in `signoff/pending` with their figures and causes.
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: the clock tree's skew budget (67.0 ps against 60 ps, with the leaves that reach the gap between banks 3 and 4 from outside it), the hot spot at the keep-out, and a build of the current flow from a clean checkout. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Open: the clock tree's skew budget (67.0 ps against 60 ps: the latest pins sit on leaves in the gap between banks 3 and 4, the earliest below the drain's slot gate) and the hot spot at the keep-out (the write-data repeaters in the SRAM channels are hotter than the datapath beside it). Trial-2 (`runs/trial-2.rst`) blocked the gaps between SRAM pairs and brought the clock spread to 55.8 ps at global routing, but moved the hot spot further away; it is the flow setting `PAIR_GAPS`, off by default until a full run. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
 
 ## Release 1.0
 
@@ -87,6 +87,6 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make views` | hand-off views (GDS, LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF for each corner, SDC for each mode) under `build/flow/views` |
 | `make check-views` | compares the views with the final database and the last sign-off run |
 
-`build/` is kept out of the repository; a link to a cache folder serves.
+`build/` is kept out of the repository; a link to a cache folder serves. Run one `make` at a time in a checkout: two that refresh the same stamps at once can give a stamp a new date, and the flow then reruns from synthesis (seen beside run trial-2).
 
 A stage reruns when the content of one of its inputs changes, not its date. Every RTL file, flow script and constraint file that a stage reads has a stamp under `build/flow/stamps` holding its SHA-256 hash, and the stamp is rewritten only when the hash differs. A fresh checkout next to a kept build folder therefore reruns nothing, and `make -n` lists only the stages that would run. `make -n signoff` is the exception: its recipe calls `$(MAKE)`, so make runs it, sign-off included. The stages' own outputs are still compared by date, so a stage that reruns takes the later stages with it.
