@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # The first ECO round times the nets that it splits on a placement estimate.
 # In run route-7 that left setup at -21.1 ps and hold at -2.5 ps behind those
 # nets once they were routed, so this round repairs timing on the routed ECO
-# layout with every net extracted, and changes no clock net.
+# layout with every net extracted. It changes no clock net's pins other than
+# by sizing clock buffers in place (below).
 read_spef -corner SS $flow_dir/5_3_eco.spef
 read_spef -corner FF $flow_dir/5_3_eco.spef
 report_stage eco_timing_start
@@ -18,6 +19,15 @@ set signatures_before [net_signatures]
 set masters_before [inst_masters]
 
 global_route -start_incremental
+
+# CLOCK BALANCE
+# Skew is judged here, on the extracted layout, and the clock buffers above
+# the latest and earliest register pins are sized toward 55 ps (the plan's
+# 60 ps less 5 ps for the routes that the resized buffers' nets get anew).
+# A step that puts more clock pins over 50 ps at SS, or the latest pin past
+# 340 ps, is not taken.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set balance_steps [clock_balance 55.0 50.0 16 340.0]
 
 # REPAIR
 set_dont_use *_ASAP7_75t_SL
@@ -69,6 +79,7 @@ global_connect
 report_stage eco_timing
 
 set report [open $report_dir/eco_timing.txt a]
+puts $report [format "clock balanced   %d buffers resized" [llength $balance_steps]]
 puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d" $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]

@@ -40,7 +40,7 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_rou
 # The timing round repairs setup and hold once more on the extracted ECO
 # layout, where the nets that the first round split are routed too.
 $(FLOW_DIR)/5_4_eco_timing_place.odb: $(FLOW_DIR)/5_3_eco.odb \
-  $(call stamp,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+  $(call stamp,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/clock_balance.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	export ECO_STAGE=5_3_eco; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_4_extract.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco_timing.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
