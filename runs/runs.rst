@@ -157,6 +157,15 @@ Runs
      - 0
      - 0 router violations, DRC pass
      - 85,885 cells, 57.1% (layout identical to route-8's)
+   * - route-10
+     - 45ef77e (clock balance in the timing round, on route-9's build)
+     - routed, two ECO rounds, GDS, whole sign-off
+     - +5.4 in sign-off
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 router violations, DRC pass
+     - 85,885 cells, 57.1%
    * - trial-2
      - 3f0639c with the gaps between SRAM pairs blocked (``PAIR_GAPS = 1``)
      - global route (withdrawn from the default, record in ``trial-2.rst``)

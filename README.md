@@ -2,18 +2,18 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine of route-8 and route-9 (the same layout), cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-8/final.png)
+![routed ec_engine of route-10, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-10/final.png)
 
-The design is **not signed off** by the project's own measure, although the sign-off command passes. Run route-9 (`runs/route-9.rst`) built the layout with `make signoff THREADS=14` from a clean checkout of commit 3f0639c, and `signoff run` gave SIGNOFF PASS on it (28 checks), with setup met by 16.2 ps at SS and hold by 4.8 ps at FF. Its final netlist and DEF are byte for byte those of route-8, which had reused a build folder. The clock tree misses the plan's skew budget (67.0 ps against 60 ps), and the hottest standard-cell tile lies 93.7 um from the sensor keep-out against 20 um. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
+The design is **not signed off** by the project's own measure, although the sign-off command passes. Run route-9 (`runs/route-9.rst`) built the layout with `make signoff THREADS=14` from a clean checkout of commit 3f0639c, and `signoff run` gave SIGNOFF PASS on it (28 checks); its final netlist and DEF are byte for byte those of route-8. Run route-10 (`runs/route-10.rst`) added a clock balance step to the ECO timing round (commit 45ef77e) and ran from that round on, on route-9's build: SIGNOFF PASS again, setup met by 5.4 ps at SS and hold by 5.0 ps at FF, and the clock tree within the plan's budgets (53.6 ps of skew, 301.7 ps of insertion at SS). The hottest standard-cell tile still lies 93.7 um from the sensor keep-out against 20 um, and the current flow has not yet been built in one run from a clean checkout. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); later commits change no step of the flow that `make signoff` runs with its default settings. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); run route-10 reran the ECO timing round and every later step of `make signoff` on route-9's build with the clock balance step of commit 45ef77e (`runs/route-10.rst`). The other commits after 3f0639c change no step of the flow that `make signoff` runs with its default settings. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | bench, every run | pass | 16 of 16 items, 12 runs on the RTL, plus every run from all ones and 32 random start states in `make bench` | release-1 | a135ab6 |
-| gate-level runs | pass on both netlists | 24 of 24 | route-9 | 3f0639c |
+| gate-level runs | pass on both netlists | 24 of 24 | route-10 | 45ef77e |
 | stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-9 | 3f0639c |
 | rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 | 29a7753 |
 | parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-9 | 3f0639c |
@@ -21,20 +21,20 @@ Each figure names its run. Run release-1 is `make signoff THREADS=14` from a cle
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-9 | 3f0639c |
 | cells | about 50,000 | 78,040 synthesized, 85,885 routed, `ACC_SLOTS` = 4 | route-9 | 3f0639c |
 | outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | release-1 | a135ab6 |
-| setup at SS, 941 ps | met | +16.2 ps (SRAM paths: estimate) | route-9 | 3f0639c |
-| hold at FF | met | +4.8 ps | route-9 | 3f0639c |
-| slew | Liberty limits, 0.32 ns | met, 0 pins over | route-9 | 3f0639c |
-| clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-9 | 3f0639c |
-| hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-9 | 3f0639c |
-| SLVT share | at most 28% of cells | 3.61% | route-9 | 3f0639c |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | route-9 | 3f0639c |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-9 | 3f0639c |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-9 | 3f0639c |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-9 | 3f0639c |
-| static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.9 mW (estimate) | route-9 | 3f0639c |
-| power at the workload, TT | none set | 77.9 mW, of which SRAMs 48.0 mW (estimate) | route-9 | 3f0639c |
-| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | **67.0 ps**, 311.3 ps | route-9 | 3f0639c |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-9 | 3f0639c |
+| setup at SS, 941 ps | met | +5.4 ps (SRAM paths: estimate) | route-10 | 45ef77e |
+| hold at FF | met | +5.0 ps | route-10 | 45ef77e |
+| slew | Liberty limits, 0.32 ns | met, 0 pins over | route-10 | 45ef77e |
+| clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-10 | 45ef77e |
+| hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-10 | 45ef77e |
+| SLVT share | at most 28% of cells | 3.61% | route-10 | 45ef77e |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | route-10 | 45ef77e |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-10 | 45ef77e |
+| keep-out | no cells, no M1 to M4 wiring | clear | route-10 | 45ef77e |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-10 | 45ef77e |
+| static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.8 mW (estimate) | route-10 | 45ef77e |
+| power at the workload, TT | none set | 77.8 mW, of which SRAMs 48.0 mW (estimate) | route-10 | 45ef77e |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 53.6 ps, 301.7 ps (route-9 without the balance step: 67.0 ps, 311.3 ps) | route-10 | 45ef77e |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-10 | 45ef77e |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
@@ -42,7 +42,7 @@ Open items are listed in `signoff/pending` with their figures and causes.
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: the clock tree's skew budget (67.0 ps against 60 ps: the latest pins sit on leaves in the gap between banks 3 and 4, the earliest below the drain's slot gate) and the hot spot at the keep-out (the write-data repeaters in the SRAM channels are hotter than the datapath beside it). Trial-2 (`runs/trial-2.rst`) blocked the gaps between SRAM pairs and brought the clock spread to 55.8 ps at global routing, but moved the hot spot further away; it is the flow setting `PAIR_GAPS`, off by default until a full run. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Open: the hot spot at the keep-out (the write-data repeaters in the SRAM channels are hotter than the datapath beside it), and one clean-checkout build of the current flow with the clock balance step (route-10 reused route-9's build up to the first ECO round). Trial-2 (`runs/trial-2.rst`) blocked the gaps between SRAM pairs and brought the clock spread to 55.8 ps already at global routing, but moved the hot spot further away; it is the flow setting `PAIR_GAPS`, off by default until a full run. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
 
 ## Release 1.0
 
@@ -77,7 +77,7 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make check-floorplan` | the project's check of the placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make picture` | the placed layout picture, flops coloured by unit |
-| `make gds` | clock tree, global and detailed routing, the two ECO rounds on the extracted layout (clock nets, slew, setup and hold, then a timing round), final views and GDS under `build/flow` (`ECO=0` finishes the routed database without them) |
+| `make gds` | clock tree, global and detailed routing, the two ECO rounds on the extracted layout (clock nets, slew, setup and hold, then a timing round with a clock balance step), final views and GDS under `build/flow` (`ECO=0` finishes the routed database without them) |
 | `make signoff` | the whole sign-off run (renews `runs/signoff.csv`), the project's own checks on the final layout (layout, floorplan and scan, four-state run, scan shift simulation, hot spot), and the hand-off views |
 | `make check-layout` | the project's check of the final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew and insertion |
 | `make check-hotspot` | the standard-cell power map of the final layout at the workload's activity (TT, 10 um tiles) and the hottest tile's distance from the sensor keep-out |
