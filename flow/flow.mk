@@ -13,9 +13,9 @@ PLACE_DENSITY ?= 0.60
 # of run route-4 had not removed its overflow after 38 extra iterations.
 PLACE_REGIONS ?= 0
 # PAIR_GAPS = 1 keeps cells out of the gaps between SRAM pairs (flow/floorplan.tcl).
-# Run trial-2 took it to global routing: clock spread 55.8 ps at SS against
-# 169.5 ps without it. It stays off until a full run has judged it.
-PAIR_GAPS ?= 0
+# With the write data held per bank pair, it moved the hot spot at placement
+# from 25.5 to 5.5 um of the keep-out (run trial-3).
+PAIR_GAPS ?= 1
 
 # The file list comes from design.json once it exists.
 RTL_FILES ?= $(shell if [ -f design.json ]; then \
