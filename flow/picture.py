@@ -8,6 +8,7 @@ boxes_path, image_path = sys.argv[1], sys.argv[2]
 colours = {
     "sram": 0x9aa0a6,
     "keepout": 0xffffff,
+    "blockage": 0x5f6368,
     "u_host_rx": 0x1f77b4,
     "u_desc_queue": 0x17becf,
     "u_ingest": 0x2ca02c,
@@ -37,8 +38,8 @@ for line in open(boxes_path):
         key = "die"
     elif kind == "core":
         continue
-    elif kind == "keepout":
-        key = "keepout"
+    elif kind in ("keepout", "blockage"):
+        key = kind
     else:
         key = name if name in colours else "logic"
     if key not in layers:
@@ -50,9 +51,10 @@ if outline is None:
 # LEGEND
 # Swatches and names in a strip east of the die, drawn as layout shapes so
 # they scale with the picture.
-labels = {"sram": "SRAM", "keepout": "keep-out", "logic": "other cells"}
-units = [k for k in colours if k not in ("sram", "keepout", "logic")]
-legend_keys = [k for k in ["sram", "keepout"] + units + ["logic"] if k in layers]
+labels = {"sram": "SRAM", "keepout": "keep-out", "blockage": "cell blockage", "logic": "other cells"}
+fixed = ["sram", "keepout", "blockage"]
+units = [k for k in colours if k not in fixed + ["logic"]]
+legend_keys = [k for k in fixed + units + ["logic"] if k in layers]
 font = db.TextGenerator.default_generator()
 text_height = 2.8
 row_pitch = min(7.0, (outline.height() - 4) / max(len(legend_keys), 1))
@@ -75,8 +77,8 @@ view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.clear_layers()
-# Draw order: logic cells under the units, macros and keep-out on top.
-order = ["die", "logic"] + units + ["sram", "keepout", "legend"]
+# Draw order: logic cells under the units, macros and blockages on top.
+order = ["die", "logic"] + units + ["sram", "blockage", "keepout", "legend"]
 for key in order:
     if key not in layers:
         continue
@@ -90,7 +92,7 @@ for key in order:
     else:
         node.fill_color = colours[key]
         node.frame_color = colours[key]
-        node.dither_pattern = 0 if key != "keepout" else 5
+        node.dither_pattern = 5 if key in ("keepout", "blockage") else 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 # The die keeps the scale it had without the legend, 1200 pixels across.

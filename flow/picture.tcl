@@ -9,11 +9,23 @@ proc box_line {kind name box dbu} {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
-# OUTLINE AND KEEP-OUT
+# OUTLINE, KEEP-OUT AND BLOCKAGES
+# The keep-out is the blockage that also has routing obstructions over it.
+# The others keep cells out of the gaps between SRAM pairs.
 puts $handle [box_line die die [$block getDieArea] $dbu]
 puts $handle [box_line core core [$block getCoreArea] $dbu]
 foreach blockage [$block getBlockages] {
-  puts $handle [box_line keepout keepout [$blockage getBBox] $dbu]
+  set box [$blockage getBBox]
+  set kind blockage
+  foreach obstruction [$block getObstructions] {
+    set other [$obstruction getBBox]
+    if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
+        [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      set kind keepout
+      break
+    }
+  }
+  puts $handle [box_line $kind $kind $box $dbu]
 }
 
 # INSTANCES BY UNIT
