@@ -29,7 +29,7 @@ Units and pipeline
    * - ``src_tx``
      - forward pipeline and ``src_`` output buffer
    * - ``stripe_buffer``
-     - eight ``sram_bank`` wrappers (``u_bank_0`` to ``u_bank_7``), write and read ports, eight-to-one read selection for each lane
+     - eight ``sram_bank`` wrappers (``u_bank_0`` to ``u_bank_7``), bank input flops, write data held once for each bank pair, eight-to-one read selection for each lane
    * - ``scheduler``
      - slot allocation, two bank reads a cycle around the ingest write
    * - ``gf_lane`` (two)
@@ -189,16 +189,16 @@ The first synthesis runs at 4, the planned value. ``ACC_SLOTS`` is then set to t
 
 The first synthesis at ``ACC_SLOTS = 4`` gave 64,020 logic cells, buffers and inverters aside (run trial-1). That is above 50,000 already, so ``ACC_SLOTS`` stays at 4. No throughput run fails at 4.
 
-The size given for integration is the cell count of the synthesized netlist. In run route-3 it has 78,040 cells (78,032 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 64,369 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
+The size given for integration is the cell count of the synthesized netlist. In run route-11 it has 80,134 cells (80,126 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 65,700 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
 
 The count is over the estimate for these reasons:
 
-- The two multiply lanes and the accumulator file hold 45,201 cells, 58% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 4 the accumulator file holds 2,048 row flops (four slots of four 128-bit rows) and their merge logic.
-- Buffers and inverters make up 13,663 cells (17.5%), and 3,196 of them drive nets that reach more than one unit.
-- Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 652 um2 of area, 0.073 um2 on each of the 8,942 flops.
-- The routed netlist has 87,166 standard cells. The clock tree, 5,988 hold buffers and the repair buffers come on top of the synthesized count.
+- The two multiply lanes and the accumulator file hold 45,242 cells, 56% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 4 the accumulator file holds 2,048 row flops (four slots of four 128-bit rows) and their merge logic.
+- Buffers and inverters make up 14,426 cells (18.0%), and 3,163 of them drive nets that reach more than one unit.
+- Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 681 um2 of area, 0.073 um2 on each of the 9,326 flops.
+- The routed netlist of run route-3 had 87,166 standard cells. The clock tree, 5,988 hold buffers and the repair buffers come on top of the synthesized count.
 
-.. list-table:: Synthesized netlist by unit (run route-3)
+.. list-table:: Synthesized netlist by unit (run route-11)
    :header-rows: 1
 
    * - unit
@@ -207,70 +207,70 @@ The count is over the estimate for these reasons:
      - buffers and inverters
      - area (um2)
    * - ``host_rx``
-     - 1,707
+     - 1,710
      - 389
-     - 133
-     - 227.2
+     - 131
+     - 227.5
    * - ``desc_queue``
-     - 637
+     - 638
      - 196
-     - 171
-     - 93.4
+     - 172
+     - 93.5
    * - ``ingest``
-     - 9,186
+     - 9,196
      - 1,309
-     - 1,064
-     - 1,169.8
+     - 1,101
+     - 1,172.2
    * - ``src_tx``
      - 1,653
      - 394
      - 288
      - 228.3
    * - ``stripe_buffer``, SRAMs included
-     - 1,063
-     - 220
-     - 271
-     - 11,372.1
+     - 2,855
+     - 604
+     - 896
+     - 11,582.7
    * - ``scheduler``
-     - 651
+     - 656
      - 93
-     - 106
-     - 77.8
+     - 120
+     - 77.7
    * - ``gf_lane`` input stage and the bank selection before it, both lanes
-     - 4,830
+     - 4,828
      - 266
-     - 1,474
-     - 440.4
+     - 1,472
+     - 440.3
    * - ``gf_lane`` past the input stage, both lanes
-     - 24,609
+     - 24,642
      - 1,340
-     - 2,162
-     - 2,941.8
+     - 2,197
+     - 2,947.1
    * - ``acc_file``
-     - 15,762
+     - 15,772
      - 2,116
-     - 1,763
-     - 2,155.2
+     - 1,773
+     - 2,155.5
    * - ``drain``
-     - 7,954
+     - 8,235
      - 861
-     - 2,033
-     - 955.2
+     - 2,092
+     - 969.9
    * - ``ring_node``
      - 1,212
      - 291
-     - 184
+     - 186
      - 168.0
    * - ``bridge_core``
-     - 287
+     - 286
      - 94
-     - 25
-     - 44.3
+     - 24
+     - 43.9
    * - ``regs``
-     - 4,167
+     - 4,175
      - 1,359
-     - 727
-     - 680.6
+     - 745
+     - 675.4
    * - ``reset_sync``, both domains
      - 8
      - 6
@@ -287,15 +287,15 @@ The count is over the estimate for these reasons:
      - 64
      - 3.1
    * - shared
-     - 4,241
+     - 4,195
      - 0
-     - 3,196
-     - 278.7
+     - 3,163
+     - 274.6
    * - total
-     - 78,040
-     - 8,942
-     - 13,663
-     - 20,840.1
+     - 80,134
+     - 9,326
+     - 14,426
+     - 21,063.8
 
 Measured rate
 ~~~~~~~~~~~~~
@@ -414,6 +414,8 @@ Changes after freeze:
      - reason
    * - ``bank_addr`` in ``stripe_buffer`` is a packed array
      - The whole sign-off run of route-2 failed the RTL compare on the eight bits of ``bank_addr[1]``. Synthesis had mapped the unpacked array as a memory of two 32-bit words, so its flops were named ``bank_addr[0][0..31]`` and ``bank_addr[1][0..31]`` and paired with the wrong RTL bits. As a packed array it keeps one flop per bit under the RTL's own index. The netlist's flop count is unchanged (8,942).
+   * - ``write_data`` in ``stripe_buffer`` is held once for each bank pair (``write_data[p]`` feeds banks 2p and 2p + 1) and loads only on a write to its pair
+     - In run route-10 the hottest standard-cell tile lay 93.7 um from the sensor keep-out, among the repeaters that carried the one shared write data register down the SRAM channels to all eight banks, at the write rate, and four placements before it had left the hot spot in the same channels. With a copy for each pair, the copies of the three other pairs hold still, and their wires switch a quarter as often on average. At placement the hot spot moved to 25.5 um of the keep-out, and with the pair gaps blocked to 5.5 um (run trial-3). The write latency and the bank timing are unchanged. The synthesized netlist goes from 78,040 cells and 8,942 flops to 80,134 cells and 9,326 flops, and the core's fill at the frozen outline from 52.9% to 53.5%.
 
 The derivation sums the footprints of all instances of the synthesized netlist and divides by 0.53. The core height is the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width is 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side.
 
@@ -441,6 +443,7 @@ The synthesis report counts each SRAM at its Liberty area of 1,375.9 um2 rather 
 
 - The SRAM row lies along the south edge, flush with the core boundary, from bank 0 in the west to bank 7 in the east. It takes the south 84 um of the core's 162.0 um.
 - The banks form four mirrored pairs. The west bank of each pair is mirrored (``MY``), so the pin edges of both banks face a channel of 12.0 um between them. The pairs are 20.4 um apart at the frozen outline. The macros obstruct M1 to M4 only, so the bank read and write buses cross the row on M5 to M7 and drop to the M4 pins in the channels.
+- The three gaps between pairs hold no pins. Each carries a hard placement blockage over its full height, with the rows cut there, so cells settle in the pin channels or north of the row (``PAIR_GAPS`` = 1, the default). Without them the placer filled the gaps below the keep-out with ingest logic and bank-read buffers, which spread the clock arrivals (run trial-2) and put a hot spot there (run trial-3).
 - The thermal sensor keep-out is 15 um by 15 um, centred W/4 from the west edge and H/3 from the north edge of the core, at (62.9, 110.2) um from the die's south-west corner. It carries a hard placement blockage and a routing obstruction on M1 to M4. The rows are cut around it, so it gets no tap cells and no rails. The script stops if the keep-out comes within 2 um of the SRAM row.
 - The multiply lanes and the accumulator file form one cluster around the keep-out, north of the west half of the SRAM row. The drain lies east of the cluster, with the ``par_`` output registers against the east edge.
 - ``host_rx`` and ``ingest`` hold the west strip beside the host pins. The ingest write bus runs east along the top of the SRAM row, and the forward pipeline to ``src_`` runs along the north band.
@@ -535,7 +538,7 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the block's registers. The resets and ``test_mode`` are bounded to one core period like the crossings, because they are asynchronous or static.
 
-Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs. Where the write data needs hold delay, it goes ahead of the eight-way fan-out.
+Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs, the write data flops of its pair among them.
 
 The plan gives the tree of ``clk`` two budgets of its own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
 

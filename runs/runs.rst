@@ -168,10 +168,19 @@ Runs
      - 85,885 cells, 57.1%
    * - trial-2
      - 3f0639c with the gaps between SRAM pairs blocked (``PAIR_GAPS = 1``)
-     - global route (withdrawn from the default, record in ``trial-2.rst``)
+     - global route (record in ``trial-2.rst``, made the default after trial-3)
      - +5.0
      - 0
      - +14.6 ps at FF
      - 0
      - not run
      - 85,722 cells
+   * - trial-3
+     - 1e4ce92 with the write data held per bank pair (b94f356), gaps open and blocked
+     - placement (record in ``trial-3.rst``)
+     - +31.2 open, +25.6 blocked
+     - 0
+     - not run
+     - not run
+     - not run
+     - 80,134 cells synthesized, 53.5%
