@@ -184,3 +184,12 @@ Runs
      - not run
      - not run
      - 80,134 cells synthesized, 53.5%
+   * - route-11
+     - fe04acd (clean checkout, empty build folder; flow inputs of b94f356)
+     - both ECO rounds' repair; stopped in the last detailed route (record in ``route-11.rst``)
+     - +5.0 in the flow's own timing after the timing round
+     - 0
+     - +5.1 ps at FF, flow's own timing
+     - 0
+     - 0 router violations after the first two detailed routes
+     - 88,017 cells

@@ -1,0 +1,115 @@
+route-11: the write data per bank pair, from a clean checkout
+=============================================================
+
+Route-11 is ``make signoff THREADS=14`` in a clean checkout of commit fe04acd with an empty build folder. Its flow inputs are those of commit b94f356, which holds the write data once for each bank pair and blocks the gaps between SRAM pairs by default (run trial-3); the commits after it change the layout picture's legend and records only. It is the first run of the current flow, clock balance step included, from a clean checkout with nothing reused. It did not reach the final layout (see the last section).
+
+Stages
+------
+
+Figures from the flow's own reports (``build/flow/reports``): setup at SS, hold at FF, the ``clk`` register arrivals at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup
+     - hold
+     - ``clk`` at SS
+     - cells, hold buffers
+   * - placement (ideal clocks)
+     - +25.6 ps
+     - --
+     - --
+     - --
+   * - clock tree
+     - +3.3 ps
+     - +4.9 ps
+     - 265.3 to 309.3 ps, spread 44.0 ps
+     - 1.70%
+   * - global route
+     - +9.6 ps
+     - +14.2 ps
+     - 269.8 to 323.3 ps, spread 53.5 ps
+     - 87,809, 3.81%
+   * - detailed route (100.5 minutes, 0 violations), extracted
+     - -5.6 ps
+     - +3.9 ps
+     - 248.9 to 307.2 ps, spread 58.3 ps
+     - 87,809, 3.81%
+   * - first ECO round, on its estimate of the split and resized clock nets
+     - +15.2 ps
+     - +5.2 ps
+     - 248.9 to 305.5 ps, spread 56.6 ps
+     - 87,905, 3.86%
+   * - first ECO round, routed (63.6 minutes, 0 violations) and extracted
+     - -6.8 ps
+     - -14.7 ps
+     - 249.1 to 320.6 ps, spread 71.5 ps
+     - 87,905, 3.86%
+   * - timing round with clock balance
+     - +5.0 ps
+     - +5.1 ps
+     - 255.4 to 315.9 ps, spread 60.6 ps
+     - 88,017, 3.93%
+
+The timing round's figures are the flow's own, on the extracted first-round layout with the round's changes estimated; the final figures are sign-off's, below.
+
+Clock tree
+----------
+
+The first ECO round repaired the clock-pin slew at SS against 50 ps on an estimate of the clock wires. It sized 104 leaf buffers from BUFx16f to BUFx24, most of them in sibling groups below the lane 0 and lane 1 leaves of ``clk_regs``, and split four leaves of the accumulator file onto new buffers (``clkbuf_eco_1`` to ``clkbuf_eco_4``). On its estimate the spread was 56.6 ps; extracted after routing it was 71.5 ps, from 249.1 to 320.6 ps, and the latest registers were rows of accumulator entry 1 below the BUFx24 leaves of ``g_entry[1].entry_clk``. Route-10 had found the same effect on fewer leaves: at these loads a BUFx24 leaf clocks its registers later than a BUFx16f.
+
+The clock balance step of the timing round took 14 buffers back one size in three steps (``clkbuf_eco_3`` and ``clkbuf_eco_4``, ten leaves of ``g_entry[1].entry_clk`` from BUFx24 to BUFx16f, and the two buffers below the drain's slot gate from BUFx16f to BUFx12)::
+
+    clock balance, round 1: 249.1 to 320.6 ps at SS, spread 71.5 ps, 142 clock pins over 50 ps
+    clock balance, round 2: 249.1 to 315.9 ps at SS, spread 66.8 ps, 142 clock pins over 50 ps
+    clock balance, round 3: 252.4 to 315.9 ps at SS, spread 63.6 ps, 142 clock pins over 50 ps
+    clock balance, round 4: 255.4 to 315.9 ps at SS, spread 60.6 ps, 142 clock pins over 50 ps
+    clock balance: no step narrows the spread
+
+It stopped at 60.6 ps on the flow's estimate, above its own aim of 55 ps, because none of the steps that it tries (one size up or down on the two buffers above the latest pin or on its leaf with its siblings, one size down on the three buffers above the earliest pin) narrowed the spread by 0.3 ps or more within its limits. The step sizes; it does not split or move a net, and the late tail after this run's first round is wider than route-10's.
+
+Hot spot
+--------
+
+The placed design of this run is the one that trial-3 judged with the gaps blocked, placed at fourteen threads: setup +25.6 ps at SS with ideal clocks, as in trial-3's four-thread placement. The final layout's power map (``make check-hotspot``) was not reached in this run (see below), so the hot spot on the routed layout is still not measured.
+
+Run time
+--------
+
+The stages' outputs are dated in the build folder; the run started at 11:49 and ran on 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis, floorplan, power grid
+     - 5
+   * - placement and scan chains
+     - 21
+   * - clock tree
+     - 6
+   * - global route with repair
+     - 37
+   * - detailed route
+     - 101
+   * - first ECO round: extraction, clock and timing repair (8), detailed route (64)
+     - 72
+   * - timing round: extraction, clock balance and repair (30), detailed route
+     - 30, then the detailed route, stopped after more than 20 minutes
+
+The first ECO round's detailed route took 64 minutes, where route-10's timing round, which changed 19 clock buffers and 33 hold buffers, routed in 28.8 minutes. Here the first round resized 104 leaf buffers, split four leaves and added 79 hold buffers, and the router's first pass over the changed nets left 2,938 violations to clear (``DRT-0199``). With the sign-off run, the own checks and the views after it, one clean-checkout build now takes over six hours on this machine.
+
+Not done
+--------
+
+The run was stopped at the end of its session, in the timing round's detailed route, after two of its optimization passes (947 and then 164 violations left, ``DRT-0199``). It has therefore no final layout: no extraction of the timing round, no GDS, no sign-off run, no own checks on the final layout (layout, skew and insertion, floorplan and scan, four-state run, scan shift simulation, hot spot) and no views, and ``runs/signoff.csv`` still holds route-10's figures. The figures above after the first round are the flow's own, not sign-off's.
+
+What it shows:
+
+- The current RTL and floorplan route globally without overflow, and the first two detailed routes ended with 0 violations. Setup and hold were met by about 5 ps at the end of each ECO round in the flow's own timing.
+- The clock spread of the timing round, 60.6 ps on the flow's estimate, is over the plan's 60 ps. The cause is the first round's clock-pin slew repair, which sized 104 leaves up to BUFx24, and the balance step's reach (one size step on a few named buffers), which took back 14. The fix belongs in the first round's clock repair, which should prefer a split to a larger leaf where a BUFx24 clocks its registers later; it was not tried.
+- A clean-checkout build takes over six hours on this machine, longer than this run had. The first ECO round's detailed route took 64 minutes, and the timing round's had run for over 20 when it was stopped.
+
+Not measured here: the hot spot of the final layout, which decides the item that trial-3 opened at placement (5.5 um).

@@ -4,11 +4,11 @@
 
 ![routed ec_engine of route-10, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-10/final.png)
 
-The design is **not signed off** by the project's own measure, although the sign-off command passes. Run route-9 (`runs/route-9.rst`) built the layout with `make signoff THREADS=14` from a clean checkout of commit 3f0639c, and `signoff run` gave SIGNOFF PASS on it (28 checks); its final netlist and DEF are byte for byte those of route-8. Run route-10 (`runs/route-10.rst`) added a clock balance step to the ECO timing round (commit 45ef77e) and ran from that round on, on route-9's build: SIGNOFF PASS again, setup met by 5.4 ps at SS and hold by 5.0 ps at FF, and the clock tree within the plan's budgets (53.6 ps of skew, 301.7 ps of insertion at SS). The hottest standard-cell tile still lies 93.7 um from the sensor keep-out against 20 um, and the current flow has not yet been built in one run from a clean checkout. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
+The design is **not signed off**. Run route-10 (`runs/route-10.rst`, commit 45ef77e) gave SIGNOFF PASS (28 checks) on a layout that met setup by 5.4 ps at SS, hold by 5.0 ps at FF and the plan's clock budgets, but its hottest standard-cell tile lay 93.7 um from the sensor keep-out against 20 um. Commit b94f356 changed the RTL at that hot spot (the write data is held once for each bank pair) and blocks the gaps between SRAM pairs by default; at placement the hottest tile then lies 5.5 um from the keep-out (run trial-3, `runs/trial-3.rst`). Run route-11 (`runs/route-11.rst`) built that design with `make signoff THREADS=14` from a clean checkout of commit fe04acd. It was stopped at the end of its session during the detailed route of the last ECO round, with the timing round's own figures at setup +5.0 ps, hold +5.1 ps and a clock spread of 60.6 ps at SS against the plan's 60 ps, so the current design has no final layout, no sign-off run and no measured hot spot on a routed layout. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); run route-10 reran the ECO timing round and every later step of `make signoff` on route-9's build with the clock balance step of commit 45ef77e (`runs/route-10.rst`). The other commits after 3f0639c change no step of the flow that `make signoff` runs with its default settings. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); run route-10 reran the ECO timing round and every later step of `make signoff` on route-9's build with the clock balance step of commit 45ef77e (`runs/route-10.rst`). These layouts hold the shared write-data register of the RTL before commit b94f356; the current RTL and floorplan (write data per bank pair, 80,134 synthesized cells, gaps between SRAM pairs blocked) have figures at placement (run trial-3) and up to the last ECO round (run route-11) only, given in the rows marked route-11 and trial-3. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -20,9 +20,11 @@ Each figure names its run. Run release-1 is `make signoff THREADS=14` from a cle
 | coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-9 | 3f0639c |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-9 | 3f0639c |
 | cells | about 50,000 | 78,040 synthesized, 85,885 routed, `ACC_SLOTS` = 4 | route-9 | 3f0639c |
+| cells, current RTL | about 50,000 | 80,134 synthesized, 88,017 after the timing round's repair | route-11 | fe04acd |
 | outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | release-1 | a135ab6 |
 | setup at SS, 941 ps | met | +5.4 ps (SRAM paths: estimate) | route-10 | 45ef77e |
 | hold at FF | met | +5.0 ps | route-10 | 45ef77e |
+| setup at SS, hold at FF, current RTL | met | +5.0 ps, +5.1 ps in the flow's own timing after the timing round (not sign-off) | route-11 | fe04acd |
 | slew | Liberty limits, 0.32 ns | met, 0 pins over | route-10 | 45ef77e |
 | clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-10 | 45ef77e |
 | hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-10 | 45ef77e |
@@ -34,7 +36,9 @@ Each figure names its run. Run release-1 is `make signoff THREADS=14` from a cle
 | static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.8 mW (estimate) | route-10 | 45ef77e |
 | power at the workload, TT | none set | 77.8 mW, of which SRAMs 48.0 mW (estimate) | route-10 | 45ef77e |
 | clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 53.6 ps, 301.7 ps (route-9 without the balance step: 67.0 ps, 311.3 ps) | route-10 | 45ef77e |
+| clock skew, insertion at SS, current RTL (own budget) | 60 ps, 350 ps | **60.6 ps**, 315.9 ps in the flow's own timing after the timing round (not the final layout) | route-11 | fe04acd |
 | hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-10 | 45ef77e |
+| hot spot, current RTL (own check) | hottest tile within 20 um of the keep-out | 5.5 um at placement (ideal clocks); final layout not measured | trial-3 | b94f356 |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
@@ -42,7 +46,7 @@ Open items are listed in `signoff/pending` with their figures and causes.
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: the hot spot at the keep-out (the write-data repeaters in the SRAM channels are hotter than the datapath beside it), and one clean-checkout build of the current flow with the clock balance step (route-10 reused route-9's build up to the first ECO round). Trial-2 (`runs/trial-2.rst`) blocked the gaps between SRAM pairs and brought the clock spread to 55.8 ps already at global routing, but moved the hot spot further away; it is the flow setting `PAIR_GAPS`, off by default until a full run. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Open: a final layout of the current RTL. Route-11 (`runs/route-11.rst`) took it from a clean checkout through both ECO rounds' repair but was stopped during the last detailed route, so its sign-off, hot spot and clock skew on the final layout are not measured. The flow's own timing after that round gives a clock spread of 60.6 ps at SS against the plan's 60 ps: the first ECO round sized 104 leaf buffers up to BUFx24 against the clock-pin slew, which clocks their registers later, and the clock balance step took back only 14 buffers. One clean-checkout build with sign-off now takes over six hours on this machine, most of it in three detailed routes. Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
 
 ## Release 1.0
 
