@@ -96,20 +96,22 @@ The stages' outputs are dated in the build folder; the run started at 11:49 and 
      - 101
    * - first ECO round: extraction, clock and timing repair (8), detailed route (64)
      - 72
-   * - timing round: extraction, clock balance and repair (30), detailed route
-     - 30, then the detailed route, stopped after more than 20 minutes
+   * - timing round: extraction, clock balance and repair
+     - 5
+   * - timing round: detailed route, stopped unfinished
+     - 57
 
-The first ECO round's detailed route took 64 minutes, where route-10's timing round, which changed 19 clock buffers and 33 hold buffers, routed in 28.8 minutes. Here the first round resized 104 leaf buffers, split four leaves and added 79 hold buffers, and the router's first pass over the changed nets left 2,938 violations to clear (``DRT-0199``). With the sign-off run, the own checks and the views after it, one clean-checkout build now takes over six hours on this machine.
+The first ECO round's detailed route took 64 minutes, where route-10's timing round, which changed 19 clock buffers and 33 hold buffers, routed in 28.8 minutes. Here the first round resized 104 leaf buffers, split four leaves and added 79 hold buffers, and the router's first pass over the changed nets left 2,938 violations to clear (``DRT-0199``). With the sign-off run, the own checks and the views after it, one clean-checkout build would take over six hours on this machine: the stages above took five hours and were not finished.
 
 Not done
 --------
 
-The run was stopped at the end of its session, in the timing round's detailed route, after two of its optimization passes (947 and then 164 violations left, ``DRT-0199``). It has therefore no final layout: no extraction of the timing round, no GDS, no sign-off run, no own checks on the final layout (layout, skew and insertion, floorplan and scan, four-state run, scan shift simulation, hot spot) and no views, and ``runs/signoff.csv`` still holds route-10's figures. The figures above after the first round are the flow's own, not sign-off's.
+The run was stopped in the timing round's detailed route, after 57 minutes and three optimization passes (947, 164 and 152 violations left, ``DRT-0199``), since the final stage, the sign-off run and the checks after it could no longer end within its session. It has therefore no final layout: no extraction of the timing round, no GDS, no sign-off run, no own checks on the final layout (layout, skew and insertion, floorplan and scan, four-state run, scan shift simulation, hot spot) and no views, and ``runs/signoff.csv`` still holds route-10's figures. The figures above after the first round are the flow's own, not sign-off's.
 
 What it shows:
 
 - The current RTL and floorplan route globally without overflow, and the first two detailed routes ended with 0 violations. Setup and hold were met by about 5 ps at the end of each ECO round in the flow's own timing.
 - The clock spread of the timing round, 60.6 ps on the flow's estimate, is over the plan's 60 ps. The cause is the first round's clock-pin slew repair, which sized 104 leaves up to BUFx24, and the balance step's reach (one size step on a few named buffers), which took back 14. The fix belongs in the first round's clock repair, which should prefer a split to a larger leaf where a BUFx24 clocks its registers later; it was not tried.
-- A clean-checkout build takes over six hours on this machine, longer than this run had. The first ECO round's detailed route took 64 minutes, and the timing round's had run for over 20 when it was stopped.
+- A clean-checkout build would take over six hours on this machine, longer than this run had. The first ECO round's detailed route took 64 minutes, and the timing round's had run for 57 when it was stopped.
 
 Not measured here: the hot spot of the final layout, which decides the item that trial-3 opened at placement (5.5 um).
