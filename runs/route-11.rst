@@ -57,7 +57,7 @@ The timing round's figures are the flow's own, on the extracted first-round layo
 Clock tree
 ----------
 
-The first ECO round repaired the clock-pin slew at SS against 50 ps on an estimate of the clock wires. It sized 104 leaf buffers from BUFx16f to BUFx24, most of them in sibling groups below the lane 0 and lane 1 leaves of ``clk_regs``, and split four leaves of the accumulator file onto new buffers (``clkbuf_eco_1`` to ``clkbuf_eco_4``). On its estimate the spread was 56.6 ps; extracted after routing it was 71.5 ps, from 249.1 to 320.6 ps, and the latest registers were rows of accumulator entry 1 below the BUFx24 leaves of ``g_entry[1].entry_clk``. Route-10 had found the same effect on fewer leaves: at these loads a BUFx24 leaf clocks its registers later than a BUFx16f.
+The first ECO round repaired the clock-pin slew at SS against 50 ps on an estimate of the clock wires. It sized 104 leaf buffers from BUFx16f to BUFx24, most of them in sibling groups below the lane 0 and lane 1 leaves of ``clk_regs``, and split ten leaves onto new buffers (``clkbuf_eco_1`` to ``clkbuf_eco_10``, one leaf of lane 0 and nine of the accumulator file), which left 9 clock pins over 50 ps at SS on its estimate. On its estimate the spread was 56.6 ps; extracted after routing it was 71.5 ps, from 249.1 to 320.6 ps, and the latest registers were rows of accumulator entry 1 below the BUFx24 leaves of ``g_entry[1].entry_clk``. Route-10 had found the same effect on fewer leaves: at these loads a BUFx24 leaf clocks its registers later than a BUFx16f.
 
 The clock balance step of the timing round took 14 buffers back one size in three steps (``clkbuf_eco_3`` and ``clkbuf_eco_4``, ten leaves of ``g_entry[1].entry_clk`` from BUFx24 to BUFx16f, and the two buffers below the drain's slot gate from BUFx16f to BUFx12)::
 
@@ -72,7 +72,17 @@ It stopped at 60.6 ps on the flow's estimate, above its own aim of 55 ps, becaus
 Hot spot
 --------
 
-The placed design of this run is the one that trial-3 judged with the gaps blocked, placed at fourteen threads: setup +25.6 ps at SS with ideal clocks, as in trial-3's four-thread placement. The final layout's power map (``make check-hotspot``) was not reached in this run (see below), so the hot spot on the routed layout is still not measured.
+This run placed the design that trial-3 judged with the gaps blocked, at fourteen threads: setup +25.6 ps at SS with ideal clocks, the same figure as trial-3's four-thread placement.
+
+After the run was stopped, the hot-spot script (``scripts/power_map.py``, as ``make check-hotspot`` calls it, with the limit of 20 um and 4 threads) ran on the first ECO round's routed database with its extraction (``5_3_eco.odb``, ``5_3_eco.spef``), the last routed and extracted layout of the run. It differs from a final layout by the timing round's 14 resized clock buffers, its 112 added cells and fill. Its lines::
+
+    hot spot: tile (52.2,92.2)-(62.2,102.2) 3707.3 mW/mm2, 5.5 um from the keep-out edge (0.5 um from the tile's edge); limit 20 um: PASS
+    standard cells 32.45 mW, mean 824.4 mW/mm2 over the core; SRAMs 23.93 mW, not mapped
+    1    (52.2,92.2)-(62.2,102.2)         3707.3   0.371    350        5.5      0.5  u_host_rx 47%
+    2    (82.2,82.2)-(92.2,92.2)          3588.2   0.359    224       22.8     15.8  u_ingest 72%
+    3    (112.2,102.2)-(122.2,112.2)      3171.7   0.317    380       46.8     41.8  clock tree 30%
+
+The hottest tile lies 0.5 um below the keep-out's south-west corner, in the ``host_rx`` and ingest logic north of the SRAM row, as at placement, and the write-data repeaters in the channels are no longer among the hottest five. The margin is small: the second tile, ingest logic 22.8 um away, is at 97% of the first, so a few cells of the timing round could change the order. The map is ``route-11/power_map_eco1.png``. The final layout was not measured.
 
 Run time
 --------
@@ -101,7 +111,7 @@ The stages' outputs are dated in the build folder; the run started at 11:49 and 
    * - timing round: detailed route, stopped unfinished
      - 57
 
-The first ECO round's detailed route took 64 minutes, where route-10's timing round, which changed 19 clock buffers and 33 hold buffers, routed in 28.8 minutes. Here the first round resized 104 leaf buffers, split four leaves and added 79 hold buffers, and the router's first pass over the changed nets left 2,938 violations to clear (``DRT-0199``). With the sign-off run, the own checks and the views after it, one clean-checkout build would take over six hours on this machine: the stages above took five hours and were not finished.
+The first ECO round's detailed route took 64 minutes, where route-10's timing round, which changed 19 clock buffers and 33 hold buffers, routed in 28.8 minutes. Here the first round resized 104 leaf buffers, split ten leaves and added 79 hold buffers, and the router's first pass over the changed nets left 2,938 violations to clear (``DRT-0199``). With the sign-off run, the own checks and the views after it, one clean-checkout build would take over six hours on this machine: the stages above took five hours and were not finished.
 
 Not done
 --------
@@ -114,4 +124,4 @@ What it shows:
 - The clock spread of the timing round, 60.6 ps on the flow's estimate, is over the plan's 60 ps. The cause is the first round's clock-pin slew repair, which sized 104 leaves up to BUFx24, and the balance step's reach (one size step on a few named buffers), which took back 14. The fix belongs in the first round's clock repair, which should prefer a split to a larger leaf where a BUFx24 clocks its registers later; it was not tried.
 - A clean-checkout build would take over six hours on this machine, longer than this run had. The first ECO round's detailed route took 64 minutes, and the timing round's had run for 57 when it was stopped.
 
-Not measured here: the hot spot of the final layout, which decides the item that trial-3 opened at placement (5.5 um).
+Not measured here: the hot spot of the final layout. On the first ECO round's routed layout it passes at 5.5 um, with the second tile at 97%.

@@ -4,7 +4,7 @@
 
 ![routed ec_engine of route-10, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-10/final.png)
 
-The design is **not signed off**. Run route-10 (`runs/route-10.rst`, commit 45ef77e) gave SIGNOFF PASS (28 checks) on a layout that met setup by 5.4 ps at SS, hold by 5.0 ps at FF and the plan's clock budgets, but its hottest standard-cell tile lay 93.7 um from the sensor keep-out against 20 um. Commit b94f356 changed the RTL at that hot spot (the write data is held once for each bank pair) and blocks the gaps between SRAM pairs by default; at placement the hottest tile then lies 5.5 um from the keep-out (run trial-3, `runs/trial-3.rst`). Run route-11 (`runs/route-11.rst`) built that design with `make signoff THREADS=14` from a clean checkout of commit fe04acd. It was stopped during the detailed route of the last ECO round, which the final stage and sign-off could no longer follow within its session, with the timing round's own figures at setup +5.0 ps, hold +5.1 ps and a clock spread of 60.6 ps at SS against the plan's 60 ps, so the current design has no final layout, no sign-off run and no measured hot spot on a routed layout. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
+The design is **not signed off**. Run route-10 (`runs/route-10.rst`, commit 45ef77e) gave SIGNOFF PASS (28 checks) on a layout that met setup by 5.4 ps at SS, hold by 5.0 ps at FF and the plan's clock budgets, but its hottest standard-cell tile lay 93.7 um from the sensor keep-out against 20 um. Commit b94f356 changed the RTL at that hot spot (the write data is held once for each bank pair) and blocks the gaps between SRAM pairs by default; at placement the hottest tile then lies 5.5 um from the keep-out (run trial-3, `runs/trial-3.rst`). Run route-11 (`runs/route-11.rst`) built that design with `make signoff THREADS=14` from a clean checkout of commit fe04acd. It was stopped during the detailed route of the last ECO round, which the final stage and sign-off could no longer follow within its session, with the timing round's own figures at setup +5.0 ps, hold +5.1 ps and a clock spread of 60.6 ps at SS against the plan's 60 ps, so the current design has no final layout and no sign-off run; on the first ECO round's routed and extracted layout its hottest tile lies 5.5 um from the keep-out. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Each figure names its run. Run release-1 is `make signoff THREADS=14` from a cle
 | clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 53.6 ps, 301.7 ps (route-9 without the balance step: 67.0 ps, 311.3 ps) | route-10 | 45ef77e |
 | clock skew, insertion at SS, current RTL (own budget) | 60 ps, 350 ps | **60.6 ps**, 315.9 ps in the flow's own timing after the timing round (not the final layout) | route-11 | fe04acd |
 | hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-10 | 45ef77e |
-| hot spot, current RTL (own check) | hottest tile within 20 um of the keep-out | 5.5 um at placement (ideal clocks); final layout not measured | trial-3 | b94f356 |
+| hot spot, current RTL (own check) | hottest tile within 20 um of the keep-out | 5.5 um on the first ECO round's routed, extracted layout (second tile 22.8 um away at 97%); final layout not measured | route-11 | fe04acd |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 
@@ -46,7 +46,7 @@ Open items are listed in `signoff/pending` with their figures and causes.
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: a final layout of the current RTL. Route-11 (`runs/route-11.rst`) took it from a clean checkout through both ECO rounds' repair but was stopped during the last detailed route, so its sign-off, hot spot and clock skew on the final layout are not measured. The flow's own timing after that round gives a clock spread of 60.6 ps at SS against the plan's 60 ps: the first ECO round sized 104 leaf buffers up to BUFx24 against the clock-pin slew, which clocks their registers later, and the clock balance step took back only 14 buffers. One clean-checkout build with sign-off would take over six hours on this machine, most of it in three detailed routes (route-11 reached the last one after five hours). Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Open: a final layout of the current RTL. Route-11 (`runs/route-11.rst`) took it from a clean checkout through both ECO rounds' repair but was stopped during the last detailed route, so its sign-off, hot spot and clock skew on the final layout are not measured; on the first ECO round's routed layout the hottest tile lies 5.5 um from the keep-out, within the 20 um. The flow's own timing after that round gives a clock spread of 60.6 ps at SS against the plan's 60 ps: the first ECO round sized 104 leaf buffers up to BUFx24 against the clock-pin slew, which clocks their registers later, and the clock balance step took back only 14 buffers. One clean-checkout build with sign-off would take over six hours on this machine, most of it in three detailed routes (route-11 reached the last one after five hours). Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
 
 ## Release 1.0
 
