@@ -113,16 +113,16 @@ set clock_nets [clock_net_names]
 puts "clock nets: [dict size $clock_nets]"
 
 # CLOCK PIN SLEW
-# A leaf net that reaches a register far from its other sinks can leave that
-# clock pin over the 60 ps limit at TT. The leaf driver of each clock pin over
-# 50 ps at SS gets its next drive strength, which keeps the leaf's routed
-# wire and its extracted parasitics. A buffer inserted on the wire instead
-# makes a new net that the repair below times without wire: in run route-5
-# one such BUFx4 delayed its flop's clock by about 37 ps, and hold at FF
-# missed by 9.2 ps behind it.
-# The other leaves under the same parent get the same size with it: in run
-# release-1 only the launch leaf of a scan hop was sized up to BUFx24, and its
-# sibling capture leaf, left at BUFx16f, ran late behind it.
+# Sign-off holds each register and SRAM clock pin to 60 ps of slew at TT.
+# This session times SS and FF only, so flow/clock_slew_tt.tcl times the
+# routed, extracted layout at TT alone and lists the pins over 45 ps with
+# their leaf drivers. Each leaf with a pin over 54 ps (90% of the limit) is
+# split (below). Earlier rounds sized the leaf driver of every pin over 50 ps
+# at SS, with its siblings, to the next size. That proxy lies well inside
+# sign-off's measure: in run route-11 it sized 104 leaves from BUFx16f to
+# BUFx24, and 142 pins were still over 50 ps at SS after the round. At these
+# loads a BUFx24 leaf clocks its registers later than a BUFx16f, and the
+# spread grew from 58.3 to 71.5 ps once the round was routed.
 proc leaf_driver_of {pin} {
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
@@ -147,37 +147,12 @@ proc resize {name master} {
   }
   replace_cell $inst $master
 }
-set clock_pin_limit 50.0
-set clock_resized {}
-foreach pin [clock_pins_over $clock_pin_limit] {
-  set driver [leaf_driver_of $pin]
-  if {$driver eq "" || [$driver getName] in $clock_resized} continue
-  set master [[$driver getMaster] getName]
-  set stronger [stronger_clock_buffer $master]
-  if {$stronger eq ""} continue
-  set siblings {}
-  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set sibling [$iterm getInst]
-    if {[[$sibling getMaster] getName] ne $master} continue
-    set output [[$sibling findITerm Y] getNet]
-    if {$output eq "NULL" || ![dict exists $clock_nets [$output getName]]} continue
-    lappend siblings [$sibling getName]
-  }
-  foreach name $siblings {
-    if {$name in $clock_resized} continue
-    puts "clock pin [get_full_name $pin]: $master $name -> $stronger"
-    resize $name $stronger
-    lappend clock_resized $name
-  }
-}
 
 # LEAF SPLIT
-# A pin still over the limit whose leaf driver has no stronger size (in run
-# release-1, 61.1 ps at TT behind a BUFx24) is too far from that driver. The
-# leaf's sinks nearer that pin than the driver move to a new buffer of the
-# driver's size at their centre, driven from the same parent net, so they
-# gain no stage.
+# The leaf's sinks nearer the pin over the limit than the driver move to a new
+# buffer of the driver's size at their centre, driven from the same parent
+# net, so they gain no stage and both halves drive less wire. Returns 0, and
+# changes nothing, where no sink or every sink would move.
 proc split_clock_net {driver far_x far_y} {
   upvar #0 block block clock_buffers clock_buffers clock_nets clock_nets split_leaves split_leaves \
     new_buffers new_buffers
@@ -187,10 +162,12 @@ proc split_clock_net {driver far_x far_y} {
   set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
   set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
   set moved {}
+  set loads 0
   set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
+    incr loads
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
       lappend moved $iterm
@@ -198,8 +175,9 @@ proc split_clock_net {driver far_x far_y} {
       incr sum_y $y
     }
   }
-  if {[llength $moved] < 1} {
-    error "clock net [$net getName]: no load nearer ($far_x, $far_y) than its driver"
+  if {[llength $moved] < 1 || [llength $moved] == $loads} {
+    puts "clock net [$net getName]: [llength $moved] of $loads loads nearer ($far_x, $far_y) than its driver, not split"
+    return 0
   }
   lappend split_leaves [$driver getName]
   incr clock_buffers
@@ -216,21 +194,63 @@ proc split_clock_net {driver far_x far_y} {
   $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $buffer setPlacementStatus PLACED
   dict set clock_nets [$branch getName] 1
-  puts "split [$net getName]: [llength $moved] loads to clkbuf_eco_$clock_buffers"
+  puts "split [$net getName]: [llength $moved] of $loads loads to clkbuf_eco_$clock_buffers"
+  return 1
 }
 
+# A leaf that cannot be split gets the next clock buffer size, and the other
+# leaves of the same size under its parent get it with it: in run release-1
+# only the launch leaf of a scan hop was sized up to BUFx24, and its sibling
+# capture leaf, left at BUFx16f, ran late behind it.
+proc resize_leaf_with_siblings {driver} {
+  upvar #0 clock_nets clock_nets clock_resized clock_resized
+  set master [[$driver getMaster] getName]
+  set stronger [stronger_clock_buffer $master]
+  if {$stronger eq ""} {
+    return 0
+  }
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sibling [$iterm getInst]
+    if {[[$sibling getMaster] getName] ne $master} continue
+    set output [[$sibling findITerm Y] getNet]
+    if {$output eq "NULL" || ![dict exists $clock_nets [$output getName]]} continue
+    if {[$sibling getName] in $clock_resized} continue
+    puts "  $master [$sibling getName] -> $stronger"
+    resize [$sibling getName] $stronger
+    lappend clock_resized [$sibling getName]
+  }
+  return 1
+}
+
+set clock_pin_limit 50.0
+set clock_pin_limit_tt 54.0
 set clock_buffers 0
 set split_leaves {}
 set new_buffers {}
-foreach pin [clock_pins_over $clock_pin_limit] {
-  set driver [leaf_driver_of $pin]
-  if {$driver eq ""} continue
-  if {[$driver getName] in $split_leaves || [$driver getName] in $new_buffers} continue
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  if {[stronger_clock_buffer [[$driver getMaster] getName]] ne ""} continue
+set clock_resized {}
+set clock_tt_left {}
+foreach row [clock_pins_over_tt $flow_dir/5_2_route_clock_slew_tt.txt $clock_pin_limit_tt] {
+  lassign $row name slew driver_name
+  if {$driver_name in $split_leaves || $driver_name in $clock_resized || $driver_name in $new_buffers} continue
+  set driver [$block findInst $driver_name]
+  set pin [sta::find_pin $name]
+  if {$driver eq "NULL" || $pin eq "NULL"} {
+    error "clock-pin slew list names $name behind $driver_name, not in the design"
+  }
+  set master [[$driver getMaster] getName]
+  puts "clock pin $name: $slew ps at TT behind $master $driver_name"
+  if {![string match BUF* $master]} {
+    puts "  driven by $master, left"
+    lappend clock_tt_left $name
+    continue
+  }
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found far_x far_y
-  puts "clock pin [get_full_name $pin] over $clock_pin_limit ps behind the largest leaf driver"
-  split_clock_net $driver $far_x $far_y
+  if {[split_clock_net $driver $far_x $far_y]} continue
+  if {![resize_leaf_with_siblings $driver]} {
+    puts "  no split and no stronger size, left"
+    lappend clock_tt_left $name
+  }
 }
 
 # CLOCK NET SLEW
@@ -293,7 +313,9 @@ foreach iterm [clock_slew_pins] {
   lappend handled [$driver getName]
   lassign [$iterm getAvgXY] found far_x far_y
   puts "clock net slew at [$iterm getName] behind the largest buffer [$driver getName]"
-  split_clock_net $driver $far_x $far_y
+  if {![split_clock_net $driver $far_x $far_y]} {
+    error "clock net slew at [$iterm getName]: no stronger size and no split"
+  }
 }
 
 # The new leaf nets and the ones they were split from have no extracted wire
@@ -536,6 +558,7 @@ report_stage eco
 
 set report [open $report_dir/eco.txt a]
 puts $report [format "cells added      %d" $added]
+puts $report [format "clock pins at TT %d over %.0f ps on the routed layout left without a split or size" [llength $clock_tt_left] $clock_pin_limit_tt]
 puts $report [format "clock resized    %d" [llength $clock_resized]]
 puts $report [format "clock buffers    %d leaves split" $clock_buffers]
 puts $report [format "clock slew left  %d clock drivers without a stronger size" [llength $clock_left]]

@@ -75,3 +75,41 @@ proc pin_joints {} {
   }
   return $joints
 }
+
+# The clock pins of flow/clock_slew_tt.tcl's list over a slew limit at TT,
+# as {pin slew driver}, worst first. The list must cover the limit and
+# parse in full.
+proc clock_pins_over_tt {file limit} {
+  if {![file exists $file]} {
+    error "no clock-pin slew list $file"
+  }
+  set handle [open $file r]
+  set header [gets $handle]
+  if {![regexp {^# \S+ at TT: (\d+) clock pins, worst ([0-9.]+) ps, (\d+) over ([0-9.]+) ps$} $header -> \
+      count worst listed floor]} {
+    close $handle
+    error "unparsed header in $file: $header"
+  }
+  if {$floor > $limit} {
+    close $handle
+    error "$file lists pins over $floor ps only, above the limit of $limit ps"
+  }
+  set rows {}
+  set lines 0
+  while {[gets $handle line] >= 0} {
+    set fields [split $line " "]
+    if {[llength $fields] != 3 || ![string is double -strict [lindex $fields 1]]} {
+      close $handle
+      error "unparsed line in $file: $line"
+    }
+    incr lines
+    lassign $fields name slew driver
+    if {$slew > $limit} { lappend rows [list $name $slew $driver] }
+  }
+  close $handle
+  if {$lines != $listed} {
+    error "$file has $lines rows, its header says $listed"
+  }
+  puts "clock-pin slew at TT on the routed layout: $count pins, worst $worst ps, [llength $rows] over $limit ps"
+  return [lsort -real -decreasing -index 1 $rows]
+}

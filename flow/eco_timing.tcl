@@ -20,6 +20,11 @@ set masters_before [inst_masters]
 
 global_route -start_incremental
 
+# CLOCK-PIN SLEW AT TT
+# Read only: this round changes no clock net's pins, so the first round's
+# splits stand, and the count goes to the round's report.
+set clock_tt_over [llength [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.txt 54.0]]
+
 # CLOCK BALANCE
 # Skew is judged here, on the extracted layout, and the clock buffers above
 # the latest and earliest register pins are sized toward 55 ps (the plan's
@@ -80,6 +85,7 @@ report_stage eco_timing
 
 set report [open $report_dir/eco_timing.txt a]
 puts $report [format "clock balanced   %d buffers resized" [llength $balance_steps]]
+puts $report [format "clock pins at TT %d over 54 ps on the routed first-round layout" $clock_tt_over]
 puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d" $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]

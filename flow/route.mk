@@ -27,10 +27,12 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call stamp,flow/route.tcl f
 
 # The ECO stage repairs slew, setup and hold on the extracted routed layout,
 # then routes the changed nets again in a session of its own.
-# eco_extract.tcl writes 5_2_route.spef.
+# eco_extract.tcl writes 5_2_route.spef, and clock_slew_tt.tcl the clock pins
+# over 45 ps at TT (5_2_route_clock_slew_tt.txt), which the round repairs.
 $(FLOW_DIR)/5_3_eco_place.odb: $(FLOW_DIR)/5_2_route.odb \
-  $(call stamp,flow/eco_extract.tcl flow/eco.tcl flow/eco_common.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+  $(call stamp,flow/eco_extract.tcl flow/clock_slew_tt.tcl flow/eco.tcl flow/eco_common.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	export ECO_STAGE=5_2_route; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_3_extract.log || { rm -f $@; exit 1; }
+	export ECO_STAGE=5_2_route; $(FLOW_RUN) flow/clock_slew_tt.tcl -log $(FLOW_DIR)/logs/5_3_clock_slew_tt.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco.tcl -log $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_3_eco.log || { rm -f $@; exit 1; }
 
@@ -40,8 +42,9 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco_place.odb $(call stamp,flow/eco_rou
 # The timing round repairs setup and hold once more on the extracted ECO
 # layout, where the nets that the first round split are routed too.
 $(FLOW_DIR)/5_4_eco_timing_place.odb: $(FLOW_DIR)/5_3_eco.odb \
-  $(call stamp,flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/clock_balance.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+  $(call stamp,flow/eco_extract.tcl flow/clock_slew_tt.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/clock_balance.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
 	export ECO_STAGE=5_3_eco; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_4_extract.log || { rm -f $@; exit 1; }
+	export ECO_STAGE=5_3_eco; $(FLOW_RUN) flow/clock_slew_tt.tcl -log $(FLOW_DIR)/logs/5_4_clock_slew_tt.log || { rm -f $@; exit 1; }
 	$(FLOW_RUN) flow/eco_timing.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
 	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_4_eco_timing.log || { rm -f $@; exit 1; }
 
