@@ -179,7 +179,7 @@ proc split_clock_net {driver far_x far_y} {
     puts "clock net [$net getName]: [llength $moved] of $loads loads nearer ($far_x, $far_y) than its driver, not split"
     return 0
   }
-  lappend split_leaves [$driver getName]
+  if {[$driver getName] ni $split_leaves} { lappend split_leaves [$driver getName] }
   incr clock_buffers
   set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$clock_buffers]
   lappend new_buffers clkbuf_eco_$clock_buffers
@@ -223,21 +223,31 @@ proc resize_leaf_with_siblings {driver} {
   return 1
 }
 
+# A leaf can have pins over the limit on both sides of its driver: in run
+# route-12's first attempt the west half of a 70 um wide accumulator leaf,
+# left on its driver by a split toward its east end, came out of the ECO
+# route at 68.7 ps (60.2 ps before). So each pin over the limit that is still
+# on its original leaf splits that leaf again toward itself, up to three
+# splits a leaf; a pin that an earlier split moved lies on a short new leaf.
 set clock_pin_limit 50.0
 set clock_pin_limit_tt 54.0
+set leaf_split_limit 3
 set clock_buffers 0
 set split_leaves {}
 set new_buffers {}
 set clock_resized {}
 set clock_tt_left {}
+set leaf_splits [dict create]
 foreach row [clock_pins_over_tt $flow_dir/5_2_route_clock_slew_tt.txt $clock_pin_limit_tt] {
   lassign $row name slew driver_name
-  if {$driver_name in $split_leaves || $driver_name in $clock_resized || $driver_name in $new_buffers} continue
+  if {$driver_name in $clock_resized} continue
   set driver [$block findInst $driver_name]
   set pin [sta::find_pin $name]
   if {$driver eq "NULL" || $pin eq "NULL"} {
     error "clock-pin slew list names $name behind $driver_name, not in the design"
   }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getNet] ne [[$driver findITerm Y] getNet]} continue
   set master [[$driver getMaster] getName]
   puts "clock pin $name: $slew ps at TT behind $master $driver_name"
   if {![string match BUF* $master]} {
@@ -245,9 +255,21 @@ foreach row [clock_pins_over_tt $flow_dir/5_2_route_clock_slew_tt.txt $clock_pin
     lappend clock_tt_left $name
     continue
   }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found far_x far_y
-  if {[split_clock_net $driver $far_x $far_y]} continue
-  if {![resize_leaf_with_siblings $driver]} {
+  set splits [expr {[dict exists $leaf_splits $driver_name] ? [dict get $leaf_splits $driver_name] : 0}]
+  if {$splits >= $leaf_split_limit} {
+    puts "  leaf split $splits times already, left"
+    lappend clock_tt_left $name
+    continue
+  }
+  lassign [$iterm getAvgXY] found far_x far_y
+  if {[split_clock_net $driver $far_x $far_y]} {
+    dict set leaf_splits $driver_name [incr splits]
+    continue
+  }
+  if {$splits > 0} {
+    puts "  no further split of a split leaf, left"
+    lappend clock_tt_left $name
+  } elseif {![resize_leaf_with_siblings $driver]} {
     puts "  no split and no stronger size, left"
     lappend clock_tt_left $name
   }
