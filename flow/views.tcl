@@ -8,14 +8,29 @@ if {$view eq "lef"} {
   set die [$block getDieArea]
 
   # SENSOR KEEP-OUT
+  # The hard placement blockage that the block's own M1 obstructions cover
+  # exactly. The blockages of the gaps between SRAM pairs (PAIR_GAPS = 1)
+  # have no obstruction and keep only cells out.
+  set m1_boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      lappend m1_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set keepout {}
+  set hard 0
   foreach blockage [$block getBlockages] {
     if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
-      lappend keepout [$blockage getBBox]
+      incr hard
+      set box [$blockage getBBox]
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $m1_boxes} {
+        lappend keepout $box
+      }
     }
   }
   if {[llength $keepout] != 1} {
-    error "[llength $keepout] hard placement blockages, expected the sensor keep-out alone"
+    error "[llength $keepout] of $hard hard placement blockages are covered by an M1 obstruction, expected the sensor keep-out alone"
   }
   set keepout [lindex $keepout 0]
   set keep_x0 [$keepout xMin]
