@@ -392,15 +392,21 @@ def check_def(report, layout, top):
                 f"DESIGN {layout['design']}, die {layout['size'][0]:g} by {layout['size'][1]:g} um, "
                 f"{len(layout['pins'])} pins")
 
+    # The keep-out is the placement blockage with a routing blockage of the
+    # same box on a keep-out layer. The gaps between SRAM pairs carry
+    # placement blockages alone. Every routing blockage on those layers must
+    # be the keep-out's, and the keep-out must have one on each of them.
     boxes = set(blockages["placement"])
     routed = {layer: set(blockages["routing"].get(layer, [])) for layer in KEEPOUT_LAYERS}
-    passed = len(boxes) == 1 and all(shapes == boxes for shapes in routed.values())
-    keepout = next(iter(boxes)) if len(boxes) == 1 else None
-    same = [layer for layer, shapes in routed.items() if shapes == boxes]
+    candidates = [box for box in boxes if any(box in shapes for shapes in routed.values())]
+    keepout = candidates[0] if len(candidates) == 1 else None
+    same = [layer for layer, shapes in routed.items() if keepout is not None and shapes == {keepout}]
+    passed = keepout is not None and len(same) == len(KEEPOUT_LAYERS)
     report.item("def keep-out", passed,
                 (f"placement blockage ({keepout[0]:g}, {keepout[1]:g}) to ({keepout[2]:g}, {keepout[3]:g}) um"
-                 if keepout else f"{len(boxes)} placement blockages")
-                + f", the same routing blockage on {', '.join(same) or 'no layer'}")
+                 if keepout else f"{len(candidates)} of {len(boxes)} placement blockages with a routing blockage")
+                + f", the same routing blockage alone on {', '.join(same) or 'no layer'}"
+                + f", {len(boxes) - len(candidates)} placement blockages without one")
     return keepout if passed else None
 
 
