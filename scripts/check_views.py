@@ -656,10 +656,10 @@ def check_gds(report, path, top):
 def read_signoff_facts(path, port):
     if not os.path.isfile(path):
         raise ViewError(f"missing {path}")
-    facts = {"clocks": {}, "clock_ports": {}, "uncertainty": {}}
+    facts = {"clocks": {}, "clock_ports": {}, "uncertainty": {}, "references": {}}
     with open(path) as handle:
         for line in handle:
-            if not line.startswith(("sdc\t", "slack\tmax\toutput setup\t")):
+            if not line.startswith(("sdc\t", "reference\t", "slack\tmax\toutput setup\t")):
                 continue
             fields = line.rstrip("\n").split("\t")
             if fields[:2] == ["sdc", "create_clock"]:
@@ -675,12 +675,28 @@ def read_signoff_facts(path, port):
                 facts["output_delay"] = float(fields[2])
                 facts["clock"] = fields[fields.index("-clock") + 1].removeprefix("clocks:")
                 facts["reference"] = fields[fields.index("-reference_pin") + 1].removeprefix("pins:")
+            elif fields[0] == "reference" and len(fields) == 4:
+                facts["references"][fields[1]] = (fields[2], fields[3])
             elif fields[0] == "slack" and fields[5] == port:
                 facts["slack"] = float(fields[4])
     for key in ("derate", "load", "output_delay", "reference", "slack"):
         if key not in facts:
             raise ViewError(f"{path}: no {key} for {port}")
     return facts
+
+
+# Sign-off's reference register and mean clock arrival of each clock, as
+# {clock: (pin, mean)}, from one mode's sta.tsv.
+def read_reference_facts(path):
+    if not os.path.isfile(path):
+        raise ViewError(f"missing {path}")
+    references = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "reference" and len(fields) == 4:
+                references[fields[1]] = (fields[2], fields[3])
+    return references
 
 
 # The late arrival at the clock pin and at the reference register of the port
@@ -719,8 +735,6 @@ def read_signoff_paths(path, clock, clock_port, reference):
                     raise ViewError(f"{path}: {reference} at {reference_arrival} and {time} ns")
     if pin_arrival is None:
         raise ViewError(f"{path}: no path launched from {clock_port} (in)")
-    if reference_arrival is None:
-        raise ViewError(f"{path}: no port path through the reference {reference}")
     return pin_arrival, reference_arrival
 
 
@@ -741,6 +755,26 @@ def check_signoff(report, folder, corner, port, top, ports):
     clock = facts["clock"]
     pin_arrival, reference_arrival = read_signoff_paths(os.path.join(folder, "timing", "func", corner, "setup.rpt"),
                                                         clock, facts["clock_ports"][clock], facts["reference"])
+    # Sign-off's setup report lists the worst paths only, and may hold no port
+    # path of the clock (route-12 at SS). The reference register's late clock
+    # arrival is then read from the same corner's report of another mode,
+    # where sign-off names the same reference register with the same mean
+    # arrival: the modes differ in case analysis on the scan and test inputs,
+    # which lie on no clock path of that register.
+    source = "func"
+    for mode in ("shift", "capture"):
+        if reference_arrival is not None:
+            break
+        other = read_reference_facts(os.path.join(folder, "timing", mode, corner, "sta.tsv"))
+        if clock not in other or other[clock] != facts["references"].get(clock) \
+                or other[clock][0] != facts["reference"]:
+            continue
+        _, reference_arrival = read_signoff_paths(os.path.join(folder, "timing", mode, corner, "setup.rpt"),
+                                                  clock, facts["clock_ports"][clock], facts["reference"])
+        source = mode
+    if reference_arrival is None:
+        raise ViewError(f"no port path through the reference {facts['reference']} in the {corner} setup reports "
+                        f"of func, shift or capture")
     required = (facts["clocks"][clock] + reference_arrival - facts["uncertainty"][clock] - facts["output_delay"])
     arrival = required - facts["slack"]
     signoff = (arrival - pin_arrival) * 1000
@@ -760,7 +794,8 @@ def check_signoff(report, folder, corner, port, top, ports):
                 f"clock-to-output from {clock}: Liberty {model:.1f} ps at {load:.2f} fF, "
                 f"{liberty:.1f} ps with the late derate of {facts['derate']:g}; sign-off {signoff:.1f} ps "
                 f"({arrival * 1000:.1f} ps arrival, {pin_arrival * 1000:.1f} ps of it to the pin); "
-                f"difference {difference:+.1f} ps, at most {SIGNOFF_TOLERANCE:g}")
+                f"difference {difference:+.1f} ps, at most {SIGNOFF_TOLERANCE:g}"
+                + ("" if source == "func" else f"; reference arrival from the {source} report"))
 
 
 def check_signoff_run(report, folder, gds):
