@@ -546,7 +546,7 @@ The accumulator rows hang behind four clock gates of 528 sinks each, the drain's
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
-Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps.
+Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps. Run route-11 showed that the first round's clock-pin rule, 50 ps at SS, lay well inside sign-off's measure of 60 ps at TT: it sized 104 leaves from BUFx16f to BUFx24, 142 pins were still over 50 ps at SS after it, and the spread grew from 58.3 to 71.5 ps once the round was routed. The first round now times the routed layout at TT alone (``flow/clock_slew_tt.tcl``) and splits each leaf with a pin over 54 ps, 90% of the limit, toward that pin; a pin over the limit still on its leaf after a split splits it again, up to three splits a leaf, and a leaf is sized up only where it cannot be split. In run route-12 the routed layout had 48 pins over 54 ps at TT (worst 66.5 ps) under five leaves; the round made six splits, sized no clock buffer, and its detailed route took 25 minutes against route-11's 64.
 
 Verification
 ------------

@@ -193,3 +193,12 @@ Runs
      - 0
      - 0 router violations after the first two detailed routes
      - 88,017 cells
+   * - route-12
+     - 427eb61 to the routed database, 01b82dc from the ECO stage to the sign-off run, 1a0fa49 for the views (clean checkout, empty build folder)
+     - SIGNOFF PASS, 28 checks; own checks pass (record in ``route-12.rst``)
+     - +7.9
+     - 0
+     - +5.1 ps at FF
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 87,880 cells, 57.7%

@@ -2,51 +2,48 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine of route-10, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-10/final.png)
+![routed ec_engine of route-12, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-12/final.png)
 
-The design is **not signed off**. Run route-10 (`runs/route-10.rst`, commit 45ef77e) gave SIGNOFF PASS (28 checks) on a layout that met setup by 5.4 ps at SS, hold by 5.0 ps at FF and the plan's clock budgets, but its hottest standard-cell tile lay 93.7 um from the sensor keep-out against 20 um. Commit b94f356 changed the RTL at that hot spot (the write data is held once for each bank pair) and blocks the gaps between SRAM pairs by default; at placement the hottest tile then lies 5.5 um from the keep-out (run trial-3, `runs/trial-3.rst`). Run route-11 (`runs/route-11.rst`) built that design with `make signoff THREADS=14` from a clean checkout of commit fe04acd. It was stopped during the detailed route of the last ECO round, which the final stage and sign-off could no longer follow within its session, with the timing round's own figures at setup +5.0 ps, hold +5.1 ps and a clock spread of 60.6 ps at SS against the plan's 60 ps, so the current design has no final layout and no sign-off run; on the first ECO round's routed and extracted layout its hottest tile lies 5.5 um from the keep-out. Release 1.0 (commit a135ab6, run release-1) remains the released build. Each open item is listed in `signoff/pending` with its figure.
+The design is **signed off**: run route-12 (`runs/route-12.rst`) built it from a clean checkout with an empty build folder, ECO stage included, and `signoff run signoff/ec_engine.toml --record` gave SIGNOFF PASS (28 checks), with setup met by 7.9 ps at SS and hold by 5.1 ps at FF. The project's own checks pass on its final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew (55.8 ps) and insertion (308.0 ps) at SS, floorplan and scan, the four-state run, the scan shift simulation, the hot spot (hottest tile 5.5 um from the sensor keep-out) and the hand-off views. The build ran in steps in one checkout: `make route THREADS=14` at commit 427eb61, then `make signoff THREADS=14` at commit 01b82dc, which stopped at the hand-off views after the sign-off run and every other own check had passed; `make views` and `make check-views` passed after commits 2567dba, d78dc04 and 1a0fa49, which change only the views' script and check. Every stage's inputs are the same at commit 1a0fa49, so `make signoff` there rebuilds this layout; one uninterrupted `make signoff` at that commit was not run. `signoff/pending` is empty. Release 1.0 (commit a135ab6, run release-1) is still the latest release, and no release was cut from route-12.
 
 ## Targets and results
 
-Each figure names its run. Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run route-9 is `make signoff THREADS=14` from a clean checkout at commit 3f0639c (`runs/route-9.rst`); run route-10 reran the ECO timing round and every later step of `make signoff` on route-9's build with the clock balance step of commit 45ef77e (`runs/route-10.rst`). These layouts hold the shared write-data register of the RTL before commit b94f356; the current RTL and floorplan (write data per bank pair, 80,134 synthesized cells, gaps between SRAM pairs blocked) have figures at placement (run trial-3) and up to the last ECO round (run route-11) only, given in the rows marked route-11 and trial-3. Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run route-12 built the current RTL (write data held per bank pair, gaps between SRAM pairs blocked) from a clean checkout, with the flow of commit 01b82dc up to the sign-off run and the views' fixes of commit 1a0fa49 after it (`runs/route-12.rst`). Run release-1 is `make signoff THREADS=14` from a clean checkout at commit a135ab6 (`runs/release-1.rst`). Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| bench, every run | pass | 16 of 16 items, 12 runs on the RTL, plus every run from all ones and 32 random start states in `make bench` | release-1 | a135ab6 |
-| gate-level runs | pass on both netlists | 24 of 24 | route-10 | 45ef77e |
-| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-9 | 3f0639c |
+| bench, every run | pass | 16 of 16 items, 12 runs on the RTL (`make bench` in CI adds every run from all ones and 32 random start states) | route-12 | 01b82dc |
+| gate-level runs | pass on both netlists | 24 of 24, from three random seeds and all ones | route-12 | 01b82dc |
+| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-12 | 01b82dc |
 | rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 | 29a7753 |
-| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-9 | 3f0639c |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-9 | 3f0639c |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-9 | 3f0639c |
-| cells | about 50,000 | 78,040 synthesized, 85,885 routed, `ACC_SLOTS` = 4 | route-9 | 3f0639c |
-| cells, current RTL | about 50,000 | 80,134 synthesized, 88,017 after the timing round's repair | route-11 | fe04acd |
-| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um at 0.529 | release-1 | a135ab6 |
-| setup at SS, 941 ps | met | +5.4 ps (SRAM paths: estimate) | route-10 | 45ef77e |
-| hold at FF | met | +5.0 ps | route-10 | 45ef77e |
-| setup at SS, hold at FF, current RTL | met | +5.0 ps, +5.1 ps in the flow's own timing after the timing round (not sign-off) | route-11 | fe04acd |
-| slew | Liberty limits, 0.32 ns | met, 0 pins over | route-10 | 45ef77e |
-| clock-pin slew at TT | at most 60 ps | met on all 8,942 pins | route-10 | 45ef77e |
-| hold buffers | under 8% of cell area | 4.16%, none on SRAM inputs | route-10 | 45ef77e |
-| SLVT share | at most 28% of cells | 3.61% | route-10 | 45ef77e |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,235 to 1,236 core flops, 294 ring flops; shift simulation passes | route-10 | 45ef77e |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-10 | 45ef77e |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-10 | 45ef77e |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-10 | 45ef77e |
-| static IR drop | at most 2.5% per rail | 0.33% (VDD), 0.30% (VSS) at 77.8 mW (estimate) | route-10 | 45ef77e |
-| power at the workload, TT | none set | 77.8 mW, of which SRAMs 48.0 mW (estimate) | route-10 | 45ef77e |
-| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 53.6 ps, 301.7 ps (route-9 without the balance step: 67.0 ps, 311.3 ps) | route-10 | 45ef77e |
-| clock skew, insertion at SS, current RTL (own budget) | 60 ps, 350 ps | **60.6 ps**, 315.9 ps in the flow's own timing after the timing round (not the final layout) | route-11 | fe04acd |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | **93.7 um**: hottest tile 3,632 mW/mm2 in the write-data repeaters between banks 4 and 5; the lane 1 tile beside the keep-out is second at 91% | route-10 | 45ef77e |
-| hot spot, current RTL (own check) | hottest tile within 20 um of the keep-out | 5.5 um on the first ECO round's routed, extracted layout (second tile 22.8 um away at 97%); final layout not measured | route-11 | fe04acd |
+| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-12 | 01b82dc |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-12 | 01b82dc |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-12 | 01b82dc |
+| cells | about 50,000 | 80,126 synthesized, 87,880 routed, `ACC_SLOTS` = 4 | route-12 | 01b82dc |
+| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um, synthesized area 53.5% of it | route-12 | 01b82dc |
+| setup at SS, 941 ps | met | +7.9 ps (SRAM paths: estimate) | route-12 | 01b82dc |
+| hold at FF | met | +5.1 ps | route-12 | 01b82dc |
+| slew | Liberty limits, 0.32 ns | met, 0 pins over, worst 0.3148 ns at SS | route-12 | 01b82dc |
+| clock-pin slew at TT | at most 60 ps | met, worst 58.3 ps on 9,326 pins | route-12 | 01b82dc |
+| hold buffers | under 8% of cell area | 3.85%; one, `hold15427`, drives bank 0's `ce_in` | route-12 | 01b82dc |
+| SLVT share | at most 28% of cells | 3.71% | route-12 | 01b82dc |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,290 to 1,291 core flops, 294 ring flops; shift simulation passes | route-12 | 01b82dc |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-12 | 01b82dc |
+| keep-out | no cells, no M1 to M4 wiring | clear | route-12 | 01b82dc |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-12 | 01b82dc |
+| static IR drop | at most 2.5% per rail | 0.28% (VDD), 0.26% (VSS) at 76.9 mW (estimate) | route-12 | 01b82dc |
+| power at the workload, TT | none set | 76.9 mW (estimate) | route-12 | 01b82dc |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 55.8 ps, 308.0 ps | route-12 | 01b82dc |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | 5.5 um: hottest tile 3,707 mW/mm2 in `host_rx` and ingest logic; the second, 22.8 um away, is at 97% of it | route-12 | 01b82dc |
+| hand-off views (own check) | every view written and checked | 64 of 64 items, after the views' fixes | route-12 | 1a0fa49 |
 
-Open items are listed in `signoff/pending` with their figures and causes.
+No item is open in `signoff/pending`. The weaknesses that route-12 leaves are listed below.
 
 ## What is closed and what is open
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open: a final layout of the current RTL. Route-11 (`runs/route-11.rst`) took it from a clean checkout through both ECO rounds' repair but was stopped during the last detailed route, so its sign-off, hot spot and clock skew on the final layout are not measured; on the first ECO round's routed layout the hottest tile lies 5.5 um from the keep-out, within the 20 um. The flow's own timing after that round gives a clock spread of 60.6 ps at SS against the plan's 60 ps: the first ECO round sized 104 leaf buffers up to BUFx24 against the clock-pin slew, which clocks their registers later, and the clock balance step took back only 14 buffers. One clean-checkout build with sign-off would take over six hours on this machine, most of it in three detailed routes (route-11 reached the last one after five hours). Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Open, with no limit missed: the margins are small (setup +7.9 ps, hold +5.1 ps, clock-pin slew 1.7 ps under its limit, skew 4.2 ps under the plan's budget), and the hot spot's second tile, 22.8 um from the keep-out, is at 97% of the first, so a small change can move the hot spot out of the 20 um. One hold buffer drives an SRAM input (bank 0's `ce_in`). The held write-data copies have no clock gate of their own, so each copy's 512 enable muxes and clock pins cost power while idle. The part of a split clock leaf that keeps its driver came out of its reroute slower (route-12: 56.1 to 58.3 ps at TT), since the tree's leaf clusters reach 60 um and a split relieves only one side. A clean-checkout build with sign-off takes about three hours on this machine (route-12). Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
 
 ## Release 1.0
 
