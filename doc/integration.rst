@@ -374,7 +374,7 @@ The ``fakeram_256x128`` Liberty has a single typical view, which serves every co
 Known misses
 ------------
 
-These items are open in release-1 and are listed in ``signoff/pending``.
+These items are open in release-1, the released build. Run route-12, a later build of the current RTL that is not released, meets all of them: SIGNOFF PASS with setup +7.9 ps at SS and hold +5.1 ps at FF, clock skew 55.8 ps and insertion 308.0 ps at SS, and the hottest tile 5.5 um from the keep-out. Its layout differs from release 1.0's (write data held per bank pair, gaps between SRAM pairs blocked), so the figures of these notes are release-1's until a release follows route-12.
 
 - Hold at FF misses by 3.1 ps on 1 of 19,023 endpoints in every mode, a scan input inside lane 0 (``g_lane[0].u_gf_lane.beat_data[45]``). Setup is met with +3.2 ps at SS.
 - One pin is over the slew limit of 0.32 ns at SS (0.3222 ns, a write-data repeater of bank 0), and one register clock pin is over the 60 ps clock-slew limit at TT (61.1 ps, in the accumulator file).
