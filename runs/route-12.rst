@@ -110,6 +110,15 @@ The hot spot's lines::
 
 The views step stopped ``make signoff`` with status 1. The LEF step found four hard placement blockages where it expected the keep-out alone: the gaps between SRAM pairs, blocked by default since commit b94f356, carry hard blockages too, and no run before this one had reached the views with them. Commit 2567dba finds the keep-out as the blockage that an M1 obstruction covers. ``make views`` at that commit wrote every view, and the views check then failed on the same cause in the DEF (fixed in d78dc04) and could not check the SS clock-to-output of ``par_tvalid``: sign-off's SS setup report of function mode lists 15 register paths and no port path, so the reference register's late arrival was not in it. Commit 1a0fa49 reads that arrival from the shift report of the same corner, whose ``sta.tsv`` names the same reference register with the same mean (its modes differ only in case analysis on the scan and test inputs). ``make check-views`` then passed all 64 items; the SS figure differs from Liberty by -0.3 ps, as at FF and TT. The three commits change only the views' script and check, which no stage before them reads.
 
+Release bars
+------------
+
+With ``signoff/pending`` emptied (commit b905d26), ``signoff run signoff/ec_engine.toml --release --out build/signoff/release`` ran on the same build::
+
+    SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 29th check is the record, which compared the run's figures with ``runs/signoff.csv`` as this run renewed it. No release was cut from this build: it was not made by one ``make signoff`` at one commit, and the integration notes still give release 1.0's figures.
+
 Run time
 --------
 
@@ -151,7 +160,7 @@ What it shows, and what is left
 -------------------------------
 
 - The current RTL and floorplan reach SIGNOFF PASS with every own check passing, from a clean checkout with an empty build folder and the ECO stage on.
-- The build was not one ``make signoff`` at one commit: the stages up to the routed database ran at commit 427eb61, the rest at 01b82dc, and the views after the three fixes above. Every stage's inputs are the same at the last of those commits, so ``make signoff`` there rebuilds this layout; that was not run.
+- The build was not one ``make signoff`` at one commit: the stages up to the routed database ran at commit 427eb61, the rest at 01b82dc, and the views after the three fixes above. ``make signoff THREADS=14`` at commit 5b4668a in the same checkout then took every stage as built (no database was rewritten) and ran the sign-off run (SIGNOFF PASS, 28 checks, ``runs/signoff.csv`` unchanged), every own check and the views (all pass) without a failure. One ``make signoff`` from an empty build folder was not run.
 - Margins are small: setup +7.9 ps, hold +5.1 ps, clock-pin slew 1.7 ps under its limit, skew 4.2 ps under the plan's budget, and the hot spot's second tile at 97% of the first.
 - The part of a split leaf that keeps its driver came out of its reroute slower in both attempts (60.2 to 68.7 ps, 56.1 to 58.3 ps at TT). The split relieves the far pins but leaves the remaining part as wide as before on its side; the tree's leaf clusters of up to 60 um are the cause, and were not changed.
 - One hold buffer (``hold15427``, BUFx2) drives bank 0's ``ce_in``. The plan counts the SRAM inputs in the hold budget and taps the SRAM clock pins early so that those inputs need no hold delay; route-10 had none there. The layout check counts it and passes, since its limit is the area share.

@@ -4,7 +4,7 @@
 
 ![routed ec_engine of route-12, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-12/final.png)
 
-The design is **signed off**: run route-12 (`runs/route-12.rst`) built it from a clean checkout with an empty build folder, ECO stage included, and `signoff run signoff/ec_engine.toml --record` gave SIGNOFF PASS (28 checks), with setup met by 7.9 ps at SS and hold by 5.1 ps at FF. The project's own checks pass on its final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew (55.8 ps) and insertion (308.0 ps) at SS, floorplan and scan, the four-state run, the scan shift simulation, the hot spot (hottest tile 5.5 um from the sensor keep-out) and the hand-off views. The build ran in steps in one checkout: `make route THREADS=14` at commit 427eb61, then `make signoff THREADS=14` at commit 01b82dc, which stopped at the hand-off views after the sign-off run and every other own check had passed; `make views` and `make check-views` passed after commits 2567dba, d78dc04 and 1a0fa49, which change only the views' script and check. Every stage's inputs are the same at commit 1a0fa49, so `make signoff` there rebuilds this layout; one uninterrupted `make signoff` at that commit was not run. `signoff/pending` is empty. Release 1.0 (commit a135ab6, run release-1) is still the latest release, and no release was cut from route-12.
+The design is **signed off**: run route-12 (`runs/route-12.rst`) built it from a clean checkout with an empty build folder, ECO stage included, and `signoff run signoff/ec_engine.toml --record` gave SIGNOFF PASS (28 checks), with setup met by 7.9 ps at SS and hold by 5.1 ps at FF. The project's own checks pass on its final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew (55.8 ps) and insertion (308.0 ps) at SS, floorplan and scan, the four-state run, the scan shift simulation, the hot spot (hottest tile 5.5 um from the sensor keep-out) and the hand-off views. The build ran in steps in one checkout: `make route THREADS=14` at commit 427eb61, then `make signoff THREADS=14` at commit 01b82dc, which stopped at the hand-off views after the sign-off run and every other own check had passed; `make views` and `make check-views` passed after commits 2567dba, d78dc04 and 1a0fa49, which change only the views' script and check. `make signoff THREADS=14` at commit 5b4668a in the same checkout then took every stage as built and ran the sign-off, every own check and the views without a failure (exit 0, `runs/signoff.csv` unchanged). One `make signoff` from an empty build folder at one commit was not run; it takes about three hours here. The release bars (`signoff run --release`) pass on this build too (29 checks). `signoff/pending` is empty. Release 1.0 (commit a135ab6, run release-1) is still the latest release, and no release was cut from route-12.
 
 ## Targets and results
 
