@@ -157,11 +157,8 @@ set_dont_use $base_dont_use
 repair_timing -setup -max_iterations 300 -verbose
 
 # HOLD REPAIR
-# Hold buffers come from LVT and RVT only.
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5 -verbose
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $base_dont_use
+# LVT and RVT buffers, none on an SRAM input net (setup.tcl).
+repair_hold 5
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $dpl_displacement

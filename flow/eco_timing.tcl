@@ -40,10 +40,7 @@ repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5 -verbose
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $base_dont_use
+repair_hold 5
 
 # LEGALIZATION
 # Only new and resized cells move.

@@ -25,10 +25,7 @@ repair_timing -setup -setup_margin 10 -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 repair_timing -setup -setup_margin 10 -max_iterations 300 -verbose
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 15 -verbose
-unset_dont_use *_ASAP7_75t_SL
-set_dont_use $base_dont_use
+repair_hold 15
 global_route -start_incremental
 detailed_placement -max_displacement $dpl_displacement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_timing.rpt

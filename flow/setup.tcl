@@ -146,6 +146,76 @@ proc report_stage {stage} {
   if {$hold_share >= $::hold_buffer_limit} {
     error [format "hold buffers take %.2f%% of standard-cell area, limit %.0f%%" [expr {100 * $hold_share}] [expr {100 * $::hold_buffer_limit}]]
   }
+  set ram_hold [ram_input_hold_buffers]
+  if {[llength $ram_hold]} {
+    error "hold buffers drive SRAM inputs: [join $ram_hold {, }]"
+  }
+}
+
+# SRAM INPUT NETS
+# The nets into the SRAMs' data, address and control pins, clock left out.
+proc ram_input_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getName] eq "clk"} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "no SRAM input nets found"
+  }
+  return $nets
+}
+
+# Hold buffers that drive an SRAM input, as "buffer -> pin". The SRAMs'
+# hold comes from their clock lead (cts.tcl), and a buffer at the pin would
+# stand in the SRAM's pin-access channel, so none may sit there.
+proc ram_input_hold_buffers {} {
+  set found {}
+  foreach net [ram_input_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {![string match hold* $name]} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+        lappend found "$name -> [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# HOLD REPAIR
+# Hold buffers come from LVT and RVT only, and never on an SRAM input net:
+# those nets are marked dont-touch for the repair alone, so a hold miss at an
+# SRAM pin is repaired upstream of the pin's driver. Run route-12 had one
+# hold buffer (from the global-route repair) between bank 0's chip-enable
+# inverter and its ce_in pin.
+proc repair_hold {margin} {
+  set nets [ram_input_nets]
+  set touched {}
+  foreach net $nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend touched $net
+    }
+  }
+  set_dont_use *_ASAP7_75t_SL
+  repair_timing -hold -hold_margin $margin -verbose
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::base_dont_use
+  foreach net $touched {
+    $net setDoNotTouch 0
+  }
+  puts "hold repair: [llength $nets] SRAM input nets kept free of hold buffers"
 }
 
 # Each SRAM clock pin against the flops that drive its inputs, at both
