@@ -538,7 +538,7 @@ Timing budgets
 
 Port budgets count from the mean clock arrival at the block's registers. The resets and ``test_mode`` are bounded to one core period like the crossings, because they are asynchronous or static.
 
-Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs, the write data flops of its pair among them.
+Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of the cell area and SLVT cells under 28% of the cells (9.8% after synthesis in run trial-1). The flops are LVT and the clock buffers SLVT, and the accumulator cluster is kept on a low-skew part of the tree. The hold budget counts the SRAM inputs as well as the accumulator's write-back and bypass paths. The SRAM has a flat 50 ps hold time on all 1,104 input pins, so its clock pins are sinks of the register tree and must arrive no later than the flops that drive its inputs, the write data flops of its pair among them. No hold buffer may drive an SRAM input: every hold repair of the flow runs with the SRAM input nets marked dont-touch, so a miss at an SRAM pin is buffered ahead of the pin's driver, and each stage's report stops the flow if a hold buffer drives one (route-12 had one, from the global-route repair, on bank 0's ``ce_in``).
 
 The plan gives the tree of ``clk`` two budgets of its own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
 
