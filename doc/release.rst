@@ -1,9 +1,13 @@
-ec_engine release 1.0
+ec_engine release 1.1
 =====================
 
 ``ec_engine`` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. It is delivered as one flat hard macro on ASAP7 of 247.32 um by 166.32 um, with eight ``fakeram_256x128`` SRAMs, ``clk`` at 941 ps and ``ring_clk`` at 5.0 ns. The ports and registers are given in the interface specification, and pins, supplies, clocks, resets and test in the integration notes.
 
-Release 1.0 is commit a135ab6, built by ``make signoff THREADS=14`` from a clean checkout (run release-1). Its release sign-off (``signoff run signoff/ec_engine.toml --release``) ran on that build at commit ef4155e, which changes no input of the build, and gave SIGNOFF FAIL with 26 checks passed and slack, clocks and electrical failed. The block is not signed off.
+Release 1.1 is commit 71c3a12, built by one ``make signoff THREADS=14`` in a fresh clone with an empty build folder (run route-13). That command ran the sign-off (``signoff run signoff/ec_engine.toml --record``: SIGNOFF PASS, 28 checks), the project's own checks and the hand-off views, all passing. The release sign-off (``signoff run signoff/ec_engine.toml --release``) then ran on the same build in the same checkout::
+
+    SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The block is signed off. Release 1.1 replaces release 1.0 (commit a135ab6, run release-1), which was not signed off. Between the two, the RTL holds the write data once for each SRAM pair, the floorplan keeps cells out of the gaps between SRAM pairs, the clock tree and the ECO stage were reworked to the plan's budgets, and no hold buffer drives an SRAM input. The pins, the supply straps, the outline and the sensor keep-out are where release 1.0 had them.
 
 Release figures
 ---------------
@@ -14,15 +18,19 @@ Release figures
    * - figure
      - value
    * - cells, synthesized and routed
-     - 78,040 and 85,787, with 8 SRAMs
-   * - setup worst slack at SS, hold worst slack at FF
-     - +3.2 ps, -3.1 ps on 1 of 19,023 endpoints
+     - 80,126 and 87,891, with 8 SRAMs
+   * - setup worst slack at SS, hold worst slack
+     - +10.6 ps at SS; +0.5 ps at SS, +0.9 ps at FF
    * - ``clk`` mean arrival at the registers, SS, TT and FF
-     - 251.1, 199.3 and 173.2 ps
+     - 259.8, 206.5 and 179.8 ps
+   * - ``clk`` skew and insertion at SS (the plan's budgets: 60 ps, 350 ps)
+     - 53.4 ps and 305.8 ps
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
-     - 0.37% and 0.36%
+     - 0.28% and 0.26%
    * - power at TT on the workload (estimate)
-     - 77.6 mW
+     - 76.9 mW
+   * - hottest standard-cell tile from the sensor keep-out
+     - 5.5 um
    * - ``stripe_cycles`` at k = 8, m = 4, and parity latency
      - 1005.3 cycles, 7 cycles
    * - gate-level runs, DRC and LVS
@@ -57,4 +65,4 @@ Known limitations
 - The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
 - The LEF abstract leaves M1 to M4 open over the thermal sensor keep-out, but the macro's outline is a plain rectangle, so the sensor must be placed in the opening as a fixed instance. The keep-out is given in the integration notes and in the DEF.
 - The mode constraints under ``constraints/`` take their port budgets from the installed sign-off command, so a flow that reads them needs that installation. The flat SDC views do not.
-- Open items of release-1, each in ``signoff/pending``: hold at FF -3.1 ps on one endpoint, one pin at 0.3222 ns against the 0.32 ns slew limit at SS, one register clock pin at 61.1 ps against 60 ps at TT, clock skew 154.2 ps and insertion 398.5 ps at SS against the plan's budgets of 60 ps and 350 ps, and the hottest standard-cell tile 93.7 um from the sensor keep-out against 20 um.
+- Margins are small: hold +0.5 ps at SS on the ``scan_in[6]`` input path, setup +10.6 ps, clock-pin slew 4.9 ps under its limit. The integration notes list them under Known weaknesses with what a chip flow should allow for.

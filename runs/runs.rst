@@ -202,3 +202,12 @@ Runs
      - 0
      - 0 router violations, DRC pass on 85 of 425 windows
      - 87,880 cells, 57.7%
+   * - route-13
+     - 71c3a12 (clean checkout, empty build folder, one ``make signoff``)
+     - SIGNOFF PASS, 28 checks, and the release bars (29); own checks pass; release 1.1 (record in ``route-13.rst``)
+     - +10.6
+     - 0
+     - +0.5 ps at SS, +0.9 ps at FF
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 87,891 cells, 57.7%
