@@ -81,6 +81,8 @@ The hold margin is smaller than route-12's (+5.1 ps). The worst hold path at eve
 
 In route-12 the timing round had put a hold buffer (``hold18157``) between ``scan_in[6]`` and the input buffer, and sign-off read +5.1 ps elsewhere. Here the flow's own FF timing gave this endpoint +5.4 ps after both ECO rounds, so the timing round's repair, with its 5 ps margin, left it alone. The path itself did not change: a session on ``6_final.odb`` and ``6_final.spef`` that reads the constraints as the ECO rounds do gives the same delays to the tenth of a picosecond and +5.4 ps. What differs is the port budget's reference register. The constraints place it at the register nearest the mean clock arrival when they are read, and both ECO rounds read them (``flow/routed_session.tcl``) before they read the extracted parasitics, so the rounds time port paths from ``g_lane[0].u_gf_lane.beat_data[100]`` (170.4 ps at FF on the final parasitics), while the final stage and sign-off, which read the constraints after the parasitics, take ``u_drain.row_crc[2][12]`` (165.9 ps). Every input port path thus had 4.4 ps more hold slack in the ECO rounds than in sign-off, and every output path as much less. The fix is to read the constraints again after the parasitics in both rounds, as the final stage does; it was not made here, since this build is the one from a single commit, and it is the first item for the next run.
 
+A probe outside the build tried the fix on the timing round alone: ``flow/eco_timing.tcl`` with the constraints read again after the parasitics and after the clock balance step, on route-13's first-round database and parasitics, 6 threads. At its start the ``scan_in[6]`` path read +1.3 ps, as in sign-off, against +5.4 ps in the build; the repair found 21 hold misses and added 21 hold buffers (the build: 20), and the round's own figures were setup +6.5 ps (the build: +9.8 ps) and hold +5.3 ps. The probe was not routed or signed off, so what the fix gives after routing is not known.
+
 Own checks
 ----------
 
