@@ -95,6 +95,19 @@ module ring_node (
     end
   end
 
+  // A core reset seen while the request waits behind other flits leaves no
+  // level by the time the request reaches the head, so it is remembered here
+  // until the response leaves.
+  logic reset_while_pending;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      reset_while_pending <= 1'b0;
+    end else begin
+      reset_while_pending <= local_pending_next && (reset_while_pending || core_reset_sync);
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!rst_port_n) begin
       ring_in_ready <= 1'b0;
@@ -124,7 +137,7 @@ module ring_node (
       case (state)
         IDLE: begin
           if (head_valid && head_local) begin
-            state <= core_reset_sync ? RESPOND : SETUP;
+            state <= core_reset_sync || reset_while_pending ? RESPOND : SETUP;
           end
         end
         SETUP: begin
