@@ -2,7 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/ec_engine.toml
 THREADS ?= 4
-ACC_SLOTS ?= 4
+ACC_SLOTS ?= 5
 
 .PHONY: all cases test-model bench check early signoff clean
 

@@ -1,6 +1,6 @@
 // Parity accumulators, one entry of four rows per open slot.
 module acc_file #(
-  parameter int ACC_SLOTS = 4
+  parameter int ACC_SLOTS = 5
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

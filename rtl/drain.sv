@@ -1,6 +1,6 @@
 // Parity drain: slot buffer, sector tuples, row 0 prediction and the par_ output buffer.
 module drain #(
-  parameter int ACC_SLOTS = 4
+  parameter int ACC_SLOTS = 5
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

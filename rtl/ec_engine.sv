@@ -1,6 +1,6 @@
 // Erasure-coding protection-information engine, top level.
 module ec_engine #(
-  parameter int ACC_SLOTS = 4
+  parameter int ACC_SLOTS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

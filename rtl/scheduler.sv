@@ -1,6 +1,6 @@
 // Slot allocation and two bank reads a cycle around the ingest write.
 module scheduler #(
-  parameter int ACC_SLOTS = 4
+  parameter int ACC_SLOTS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
