@@ -9,6 +9,12 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # changes are estimated from their incremental global routes.
 read_spef -corner SS $flow_dir/5_2_route.spef
 read_spef -corner FF $flow_dir/5_2_route.spef
+
+# The port budgets count from a reference register's clock arrival, which the
+# constraints pick when they are read. They are read again on the extracted
+# clock nets, as sign-off reads them, so that the port paths are judged
+# against the same reference.
+read_sdc constraints/flow.sdc
 report_stage eco_start
 
 set block [ord::get_db_block]
@@ -416,6 +422,7 @@ if {$clock_buffers > 0} {
     read_spef -corner $corner $flow_dir/eco_$corner.spef
   }
   puts "placement estimate for [llength $estimated] nets: $estimated"
+  read_sdc constraints/flow.sdc
 }
 puts "clock pins over $clock_pin_limit ps at SS after sizing and splits: [llength [clock_pins_over $clock_pin_limit]]"
 

@@ -12,6 +12,10 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # by sizing clock buffers in place (below).
 read_spef -corner SS $flow_dir/5_3_eco.spef
 read_spef -corner FF $flow_dir/5_3_eco.spef
+
+# Read again so that the port budgets take their reference register on the
+# extracted clock nets, as sign-off does.
+read_sdc constraints/flow.sdc
 report_stage eco_timing_start
 
 set block [ord::get_db_block]
@@ -33,6 +37,7 @@ set clock_tt_over [llength [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.t
 # 340 ps, is not taken.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set balance_steps [clock_balance 55.0 50.0 16 340.0]
+read_sdc constraints/flow.sdc
 
 # REPAIR
 set_dont_use *_ASAP7_75t_SL
