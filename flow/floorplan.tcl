@@ -8,8 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 # CORE SIZE
 # The outline was fixed at RTL freeze, where standard cells and macros of the
 # synthesized netlist filled 53% of a core 1.5 times as wide as it is high
-# (243.000 um by 162.000 um, 600 rows). A netlist that strays from that
-# utilization needs the outline derived again.
+# (243.000 um by 162.000 um, 600 rows). It is locked since, so a later
+# netlist is placed in it. The scan swap adds 1.7 points of the core and
+# placement repair about 2 more, so the netlist may fill at most the
+# placement density less 4 points.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -20,9 +22,12 @@ set row_height 0.270
 set core_width 243.000
 set core_height 162.000
 set utilization [expr {$cell_area / ($core_width * $core_height)}]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.015} {
-  error [format "netlist fills %.3f of the frozen core, not %.2f: derive the outline again" $utilization $::env(CORE_UTILIZATION)]
+set fill_low [expr {$::env(CORE_UTILIZATION) - 0.015}]
+set fill_high [expr {$::env(PLACE_DENSITY) - 0.04}]
+if {$utilization < $fill_low || $utilization > $fill_high} {
+  error [format "netlist fills %.3f of the frozen core, outside %.3f to %.3f" $utilization $fill_low $fill_high]
 }
+puts [format "netlist fills %.3f of the frozen core" $utilization]
 
 # The die margin is a whole number of sites and rows, so the core origin is on both grids.
 set margin 2.16

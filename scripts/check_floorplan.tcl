@@ -32,10 +32,11 @@ check_item outline {
 }
 
 # CORE SIZE
-# The core is sized from the synthesized netlist, cell by cell at its LEF
-# footprint, as the floorplan does. Cells and macros fill 53% of it.
-# The tolerance of 1.5 points is 3% of cell area, which is as far as the
-# netlist may move before the outline is derived again.
+# The synthesized netlist is summed cell by cell at its LEF footprint, as the
+# floorplan does. Cells and macros filled 53% of the core when the outline
+# was frozen. The outline is locked, so a later netlist must fill no less
+# than 1.5 points under that and leave the scan swap and placement repair
+# room under the placement density (4 points).
 check_item sizing {
   if {![file exists $netlist_path]} {
     error "missing $netlist_path"
@@ -62,9 +63,10 @@ check_item sizing {
     incr cells [dict get $counts $master_name]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  verdict [expr {abs($utilization - 53.0) <= 1.5}] \
-    [format "%d synthesized cells and macros, %.1f um2 over a core of %.1f um2 = %.2f%% (53 +- 1.5)" \
-      $cells $cell_area $core_area $utilization]
+  set fill_high [expr {100.0 * [flow_setting PLACE_DENSITY] - 4.0}]
+  verdict [expr {$utilization >= 51.5 && $utilization <= $fill_high}] \
+    [format "%d synthesized cells and macros, %.1f um2 over a core of %.1f um2 = %.2f%% (frozen at 53, 51.5 to %.1f)" \
+      $cells $cell_area $core_area $utilization $fill_high]
 }
 
 # PLACED UTILIZATION
