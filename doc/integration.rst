@@ -110,6 +110,8 @@ Clocks
 
 ``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other in every mode. In the ``shift`` and ``capture`` modes both run at 10 ns. Each clock pin drives a tree of its own inside the macro, and a BUFx16f at the ``clk`` pin drives the wire to the root of the tree.
 
+``ring_clk`` must never run faster than ``clk``. With a faster ``ring_clk``, a request that the core takes just before a ring reset can still be in progress when the ring side has come back and raised its next request, which then receives the old answer with an OK status. ``ring_clk`` may stop while the ring is idle and ``rst_n`` is high.
+
 The chip tree must treat each clock pin as a sink with the macro's insertion delay behind it, so that the macro's registers are clocked with the chip registers they talk to. The port budgets count from the mean arrival, which is the figure to balance. With 5% early and late derates, a chip timer puts about a tenth of the insertion delay to the latest register on each port path as clock pessimism.
 
 .. list-table::

@@ -1,7 +1,7 @@
 ec_engine interface
 ===================
 
-The engine has two clocks. ``clk`` (941 ps) runs everything except the register ring, which runs on ``ring_clk`` (5.0 ns, asynchronous). Every port below belongs to one of them.
+The engine has two clocks. ``clk`` (941 ps) runs everything except the register ring, which runs on ``ring_clk`` (5.0 ns, asynchronous). Every port below belongs to one of them. ``ring_clk`` must never run faster than ``clk``. It may stop while the ring is idle and ``rst_n`` is high.
 
 Ports
 -----
@@ -116,7 +116,7 @@ A descriptor is accepted on ``desc_`` for each stripe, ahead of or during its ho
    * - 63:62
      - profile, 0 to 3
 
-A stripe starts when its descriptor is at the head of the queue, its profile is valid, and the engine has a free stripe context (two contexts exist, used alternately). Until then ``host_tready`` stays low. A descriptor whose profile is not valid waits at the head of the queue and holds back those behind it.
+A stripe starts when its descriptor is at the head of the queue, its profile is valid, the engine has a free stripe context (two contexts exist, used alternately), and every host beat of the stripe before it has passed the checks. Until then ``host_tready`` stays low, except that one beat of it can be transferred once the first three conditions hold and every beat of the stripe before it has been transferred. That beat waits in the host port buffer and is used with the profile in force at the start. A descriptor whose profile is not valid waits at the head of the queue and holds back those behind it.
 
 Sector format and checks
 ------------------------
@@ -146,6 +146,8 @@ Each host sector gets three checks:
      - ``FRAME_ERRORS``
 
 A sector that fails any check is a failed sector. Its data is still stored and used, but the failure is marked as described under the outputs, so that a drive rejects every sector that carries or is built from it.
+
+A host beat passes the checks once at most two earlier source beats wait to leave on ``src_`` (a rebuild's beat without waiting for ``src_``). A failed sector is counted when its last beat passes the checks.
 
 Source stream
 -------------
@@ -199,7 +201,7 @@ When row 0 of the stripe's profile is 0x01 in every column below k, row 0 is the
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With no back-pressure and the host sending every cycle, stripes of k from 4 to 8 and m up to 4 complete at 1,100 x k / 8 cycles a stripe or better (the host needs 128 x k cycles a stripe). From the SRAM read of a slot's last input beat to the loading of that slot's row m - 1 beat into the ``par_`` output register takes at most 8 cycles when nothing else is in flight.
+With no back-pressure and the host sending every cycle, stripes of k from 4 to 8 and m up to 4 complete at 1,100 x k / 8 cycles a stripe or better (the host needs 128 x k cycles a stripe). From the SRAM read of a slot's last input beat to the loading of that slot's row m - 1 beat into the ``par_`` output register takes at most 8 cycles when nothing else is in flight. With nothing else in flight, the SRAM samples the last read of a stripe's last slot 3 + ceil(k / 2) edges after the host transfer of the stripe's last beat, and row m - 1 of that slot is loaded 3 + m edges later, 6 + ceil(k / 2) + m edges after the transfer.
 
 Register ring
 -------------
@@ -226,7 +228,7 @@ The register ring is a chain of nodes on ``ring_clk``, joined by 64-bit valid/re
    * - 31:0
      - write data in a request, read data in a read response, the write data again in a write response
 
-A node forwards responses unchanged, and forwards a request with hops above 0 with hops decreased by one. A request that arrives with hops 0 is for this node, which executes it and sends the response in its place. Flits leave in the order they arrived. While a request for this node is being executed, the node accepts no further flits.
+A node forwards responses unchanged, and forwards a request with hops above 0 with hops decreased by one. A request that arrives with hops 0 is for this node, which executes it and sends the response in its place. A response keeps the request's write flag, hops and address. Flits leave in the order they arrived. While a request for this node is being executed, the node accepts no further flits.
 
 Statuses:
 
@@ -254,7 +256,7 @@ Addresses are word addresses, and every register is 32 bits.
    * - 0x001
      - ``STATUS``
      - RO
-     - [1:0] descriptors queued, [3:2] stripe contexts in use, [7:4] profile valid bits, [11:8] profile busy bits
+     - [1:0] descriptors queued, [3:2] stripe context in use (a bit for each context), [7:4] profile valid bits, [11:8] profile busy bits
    * - 0x010
      - ``GUARD_ERRORS``
      - RW
@@ -274,7 +276,7 @@ Addresses are word addresses, and every register is 32 bits.
    * - 0x014
      - ``STRIPES_DONE``
      - RW
-     - stripes completed (the last output beat left the engine, or for m = 0 the last input beat was taken)
+     - stripes completed, in order. A stripe completes when its last parity beat leaves the engine, or for m = 0 once every host beat of the stripe has passed the checks and every earlier stripe has completed
    * - 0x100 + 16p
      - ``PROFILE_CONFIG[p]``
      - RW
@@ -288,6 +290,8 @@ Addresses are word addresses, and every register is 32 bits.
      - RW
      - write: commit. Read: [8:0] written flags of config and coefficient words 0 to 7, [31] valid
 
+Bits that the table does not name read as zero, and ``PROFILE_CONFIG`` stores only its fields.
+
 The counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared by any write. A counter that is written in the cycle that it counts an event clears.
 
 Profiles
@@ -298,7 +302,7 @@ Each profile holds k, m, whether the stripe is a rebuild, and the matrix C. A st
 - A write to any word of a profile stores the data, sets the word's written flag, and clears the valid bit.
 - A commit sets the valid bit if every one of the profile's nine words has been written since the last core reset, k is 1 to 8 and m is 0 to 4. Otherwise it returns ERROR and leaves the profile invalid.
 - Core reset clears the valid bits and the written flags. The stored words are not reset, so firmware must write every word again after a core reset before it can commit.
-- From the start of a stripe until its last output beat has left (for m = 0, until its last input beat), the stripe holds its profile. A write or commit to a held profile returns BUSY and changes nothing, including a write in the same cycle as the stripe starts. A descriptor waiting in the queue holds nothing.
+- From the start of a stripe until its last parity beat is in the two-beat ``par_`` output buffer (for m = 0, until the stripe completes), the stripe holds its profile. A write or commit to a held profile returns BUSY and changes nothing, including a write in the same cycle as the stripe starts. A descriptor waiting in the queue holds nothing.
 
 Where requests meet
 -------------------
@@ -369,14 +373,14 @@ Ports
      - low from the third ``clk`` edge after the fall until a new stripe sends
      - unchanged, and the stripes continue
    * - data, user, dest and last of ``src_`` and ``par_``
-     - last value held, with no meaning while valid is low
+     - may change, with no meaning while valid is low
      - unchanged
    * - ``ring_in_ready``, ``ring_out_valid``
      - unchanged, because the ring keeps running. Requests for this node are answered RESET at once
-     - low from the third ``ring_clk`` edge after the fall until the third edge after the rise
+     - low from the third ``ring_clk`` edge after the fall. ``ring_in_ready`` is high from the third edge after the rise (the node is empty), and ``ring_out_valid`` stays low until the node sends a flit
    * - ``ring_out_data``
      - unchanged
-     - last value held, with no meaning while ``ring_out_valid`` is low
+     - may change, with no meaning while ``ring_out_valid`` is low
    * - ``scan_out``
      - tied low in the RTL, and the last flop of each chain in the layout
      - as for ``rst_n``
