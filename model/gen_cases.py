@@ -97,6 +97,8 @@ class Case:
         self.host = []
         self.src = []
         self.par = []
+        self.stripes = []
+        self.passes = 1
 
     def program(self, index, profile, late=False):
         writes = ec.profile_writes(index, profile)
@@ -106,11 +108,27 @@ class Case:
 
     def stripe(self, desc, beats):
         src, par = self.engine.run_stripe(desc, beats)
+        self.stripes.append((desc, beats))
         self.desc.append(desc)
         self.host += beats
         self.src += src
         self.par += par
         return src, par
+
+    def repeat(self, passes):
+        """The bench sends the stripes so far that many times back to back. Every pass
+        must give the same beats and counts, because the files hold one pass."""
+        single = list(self.engine.counters)
+        for _ in range(passes - 1):
+            src, par = [], []
+            for desc, beats in self.stripes:
+                stripe_src, stripe_par = self.engine.run_stripe(desc, beats)
+                src += stripe_src
+                par += stripe_par
+            assert src == self.src and par == self.par
+        assert self.engine.counters == [min(ec.MASK32, passes * value) for value in single]
+        self.engine.counters = single
+        self.passes = passes
 
     def random_row(self):
         return self.rng.getrandbits(30)
@@ -126,7 +144,7 @@ class Case:
             ("par.hex", [ec.out_line(b) for b in self.par]),
             ("ring2.hex", [ec.ring_line(a, d) for a, d in self.ring2]),
         ]
-        sizes = ["%08x" % len(lines) for _, lines in files]
+        sizes = ["%08x" % len(lines) for _, lines in files] + ["%08x" % self.passes]
         counts = ["%08x" % value for value in self.engine.counters]
         for name, lines in files + [("sizes.hex", sizes), ("counts.hex", counts)]:
             with open(os.path.join(folder, name), "w", newline="\n") as handle:
@@ -148,12 +166,17 @@ def encode_stripe(case, profile_index, k, reftag_base=None):
 
 # CASES
 
+# Rate cases hold one period of stripes, which the bench sends back to back for the
+# given number of passes. At constant k the period is three stripes, so that the two
+# contexts, which alternate, never see the same stripe twice in a row.
+
 def case_workload():
     case = Case("workload", 101)
     case.program(0, encode_profile(case.rng, 8, 4))
-    for n in range(8):
+    for n in range(3):
         # One stripe starts its reference tags just below the wrap
-        encode_stripe(case, 0, 8, 0xFFFFFFF0 if n == 5 else None)
+        encode_stripe(case, 0, 8, 0xFFFFFFF0 if n == 2 else None)
+    case.repeat(9)
     return case
 
 
@@ -167,8 +190,20 @@ def case_latency():
 def case_rate(k):
     case = Case("rate_k%d" % k, 110 + k)
     case.program(0, encode_profile(case.rng, k, 4))
-    for _ in range(6):
+    for _ in range(3):
         encode_stripe(case, 0, k)
+    case.repeat(9)
+    return case
+
+
+# Two stripes in flight share k - 4 banks.
+def case_alternate(k):
+    case = Case("rate_k4_k%d" % k, 200 + k)
+    case.program(0, encode_profile(case.rng, 4, 4))
+    case.program(1, encode_profile(case.rng, k, 4))
+    encode_stripe(case, 0, 4)
+    encode_stripe(case, 1, k)
+    case.repeat(13)
     return case
 
 
@@ -179,6 +214,7 @@ def case_mixed():
         case.program(p, encode_profile(case.rng, k, 4))
     for p in [0, 2, 1, 3, 3, 0, 2, 1, 0, 3]:
         encode_stripe(case, p, ks[p])
+    case.repeat(3)
     return case
 
 
@@ -362,13 +398,14 @@ def case_mixed_m():
 def main():
     cases = [case_workload(), case_latency()]
     cases += [case_rate(k) for k in (4, 5, 6, 7)]
+    cases += [case_alternate(k) for k in (7, 6, 5)]
     cases += [case_mixed(), case_rebuild_single(), case_rebuild_double(), case_errors(), case_reload()]
     cases += [case_predict(phase) for phase in range(10)]
     cases += [case_mixed_m()]
     for case in cases:
         case.write()
-        print("%-16s %5d host %5d src %5d par  counts %s" % (
-            case.name, len(case.host), len(case.src), len(case.par),
+        print("%-16s %5d host %5d src %5d par %3d passes  counts %s" % (
+            case.name, len(case.host), len(case.src), len(case.par), case.passes,
             " ".join(str(v) for v in case.engine.counters)))
 
 

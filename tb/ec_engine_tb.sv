@@ -5,6 +5,8 @@ module ec_engine_tb;
   // PARAMETERS
   localparam int MAX_BEATS   = 16384;
   localparam int MAX_DESC    = 64;
+  localparam int MAX_STRIPES = 64;           // stripes of a run over all passes
+  localparam int RATE_STRIPES = 20;          // fewest stripes for a steady rate
   localparam int MAX_RING    = 256;
   localparam int MAX_ERRORS  = 20;
   localparam int IDLE_LIMIT  = 60000;        // clk cycles without any transfer
@@ -160,15 +162,19 @@ module ec_engine_tb;
   logic [47:0]  ring_mem  [MAX_RING];
   logic [47:0]  ring2_mem [MAX_RING];
   logic [31:0]  counts_mem [5];
-  logic [31:0]  sizes_mem  [6];
+  logic [31:0]  sizes_mem  [7];
 
+  // The files hold one pass of the case, which is sent passes times back to back. The
+  // counts below are over all passes, and the case_ counts give one pass.
   int n_ring, n_desc, n_host, n_src, n_par, n_ring2;
+  int case_desc, case_host, case_src, case_par;
+  int passes;
 
   int prof_k [4];
   int prof_m [4];
   logic [3:0] prof_committed;
-  int stripe_k       [MAX_DESC];
-  int stripe_par_end [MAX_DESC];              // last par beat of each stripe with m above 0
+  int stripe_k       [MAX_STRIPES];
+  int stripe_par_end [MAX_STRIPES];           // last par beat of each stripe with m above 0
   int n_par_stripes;
 
   function automatic bit file_exists(string path);
@@ -179,7 +185,14 @@ module ec_engine_tb;
     return 1'b1;
   endfunction
 
-  task automatic load_case(string name);
+  function automatic bit case_file(string dir, string file, int lines);
+    if (lines > 0 && !file_exists({dir, "/", file}))
+      fail($sformatf("%s/%s is missing", dir, file));
+    return lines > 0;
+  endfunction
+
+  // A pass count of 0 takes the one that the case gives.
+  task automatic load_case(string name, int run_passes = 0);
     string dir = {case_root, "/", name};
     int par_total;
 
@@ -188,25 +201,34 @@ module ec_engine_tb;
       fail($sformatf("case %s not found under %s", name, case_root));
       finish_run();
     end
+    // A line missing from sizes.hex keeps its all-ones fill and fails below.
+    foreach (sizes_mem[i])
+      sizes_mem[i] = '1;
     $readmemh({dir, "/sizes.hex"}, sizes_mem);
-    $readmemh({dir, "/counts.hex"}, counts_mem);
-    n_ring  = sizes_mem[0];
-    n_desc  = sizes_mem[1];
-    n_host  = sizes_mem[2];
-    n_src   = sizes_mem[3];
-    n_par   = sizes_mem[4];
-    n_ring2 = sizes_mem[5];
-    if (n_ring > MAX_RING || n_ring2 > MAX_RING || n_desc > MAX_DESC ||
-        n_host > MAX_BEATS || n_src > MAX_BEATS || n_par > MAX_BEATS) begin
-      fail($sformatf("case %s exceeds the bench storage", name));
+    if (case_file(dir, "counts.hex", 1))
+      $readmemh({dir, "/counts.hex"}, counts_mem);
+    n_ring    = sizes_mem[0];
+    case_desc = sizes_mem[1];
+    case_host = sizes_mem[2];
+    case_src  = sizes_mem[3];
+    case_par  = sizes_mem[4];
+    n_ring2   = sizes_mem[5];
+    passes    = run_passes > 0 ? run_passes : sizes_mem[6];
+    if (n_ring > MAX_RING || n_ring2 > MAX_RING || case_desc > MAX_DESC || case_host > MAX_BEATS ||
+        case_src > MAX_BEATS || case_par > MAX_BEATS || passes < 1 || case_desc * passes > MAX_STRIPES) begin
+      fail($sformatf("case %s exceeds the bench storage or gives no pass", name));
       finish_run();
     end
-    if (n_ring  > 0) $readmemh({dir, "/ring.hex"},  ring_mem);
-    if (n_ring2 > 0) $readmemh({dir, "/ring2.hex"}, ring2_mem);
-    if (n_desc  > 0) $readmemh({dir, "/desc.hex"},  desc_mem);
-    if (n_host  > 0) $readmemh({dir, "/host.hex"},  host_mem);
-    if (n_src   > 0) $readmemh({dir, "/src.hex"},   src_mem);
-    if (n_par   > 0) $readmemh({dir, "/par.hex"},   par_mem);
+    n_desc = case_desc * passes;
+    n_host = case_host * passes;
+    n_src  = case_src * passes;
+    n_par  = case_par * passes;
+    if (case_file(dir, "ring.hex",  n_ring))    $readmemh({dir, "/ring.hex"},  ring_mem);
+    if (case_file(dir, "ring2.hex", n_ring2))   $readmemh({dir, "/ring2.hex"}, ring2_mem);
+    if (case_file(dir, "desc.hex",  case_desc)) $readmemh({dir, "/desc.hex"},  desc_mem);
+    if (case_file(dir, "host.hex",  case_host)) $readmemh({dir, "/host.hex"},  host_mem);
+    if (case_file(dir, "src.hex",   case_src))  $readmemh({dir, "/src.hex"},   src_mem);
+    if (case_file(dir, "par.hex",   case_par))  $readmemh({dir, "/par.hex"},   par_mem);
 
     // stripe shapes from the profile writes
     for (int p = 0; p < 4; p++) begin
@@ -226,7 +248,7 @@ module ec_engine_tb;
     par_total = 0;
     n_par_stripes = 0;
     for (int s = 0; s < n_desc; s++) begin
-      int p = int'(desc_mem[s][63:62]);
+      int p = int'(desc_mem[s % case_desc][63:62]);
       stripe_k[s] = prof_k[p];
       if (prof_m[p] > 0) begin
         par_total += 128 * prof_m[p];
@@ -236,8 +258,8 @@ module ec_engine_tb;
     end
     if (par_total != n_par)
       fail($sformatf("case %s: %0d par beats listed, profiles give %0d", name, n_par, par_total));
-    $display("case %s: %0d descriptors, %0d host beats, %0d src beats, %0d par beats",
-             name, n_desc, n_host, n_src, n_par);
+    $display("case %s: %0d descriptors, %0d host beats, %0d src beats, %0d par beats, %0d passes",
+             name, n_desc, n_host, n_src, n_par, passes);
   endtask
 
   // CORE SIDE DRIVERS AND MONITORS
@@ -260,7 +282,7 @@ module ec_engine_tb;
   int par_idx = 0;
   int par_stripe = 0;
   int desc_beats = 0;                         // host beats of the accepted descriptors
-  longint stripe_end [MAX_DESC];
+  longint stripe_end [MAX_STRIPES];
   longint last_hs_cycle = -1;
   longint appear_cycle = -1;
   realtime last_hs_at = -1.0;
@@ -321,7 +343,7 @@ module ec_engine_tb;
     else if (!desc_valid || desc_ready) begin
       if (desc_idx < desc_limit && (!stall || next_rand(rs_desc) % 3 != 0)) begin
         desc_valid <= 1'b1;
-        desc_data <= desc_mem[desc_idx];
+        desc_data <= desc_mem[desc_idx % case_desc];
       end else
         desc_valid <= 1'b0;
     end
@@ -344,7 +366,7 @@ module ec_engine_tb;
     else if (!host_tvalid || host_tready) begin
       if (host_idx < host_limit && (!stall || host_steady || next_rand(rs_host) % 4 != 0)) begin
         host_tvalid <= 1'b1;
-        {host_tlast, host_tuser, host_tdata} <= host_mem[host_idx][192:0];
+        {host_tlast, host_tuser, host_tdata} <= host_mem[host_idx % case_host][192:0];
       end else
         host_tvalid <= 1'b0;
     end
@@ -356,9 +378,9 @@ module ec_engine_tb;
       if (src_tvalid && src_tready) begin
         if (src_idx >= n_src)
           fail($sformatf("extra src_ beat: %s", beat_text(src_now)));
-        else if (src_now != src_mem[src_idx])
+        else if (src_now != src_mem[src_idx % case_src])
           fail($sformatf("src_ beat %0d: got %s, expected %s", src_idx,
-                         beat_text(src_now), beat_text(src_mem[src_idx])));
+                         beat_text(src_now), beat_text(src_mem[src_idx % case_src])));
         src_idx++;
         idle = 0;
       end
@@ -375,9 +397,9 @@ module ec_engine_tb;
       if (par_tvalid && par_tready) begin
         if (par_idx >= n_par)
           fail($sformatf("extra par_ beat: %s", beat_text(par_now)));
-        else if (par_now != par_mem[par_idx])
+        else if (par_now != par_mem[par_idx % case_par])
           fail($sformatf("par_ beat %0d: got %s, expected %s", par_idx,
-                         beat_text(par_now), beat_text(par_mem[par_idx])));
+                         beat_text(par_now), beat_text(par_mem[par_idx % case_par])));
         if (par_stripe < n_par_stripes && par_idx == stripe_par_end[par_stripe]) begin
           stripe_end[par_stripe] = cycle;
           par_stripe++;
@@ -578,11 +600,15 @@ module ec_engine_tb;
     end
   endtask
 
+  // counts.hex gives one pass, and the counters saturate
   task automatic check_counters();
     string names [5] = '{"GUARD_ERRORS", "REFTAG_ERRORS", "FRAME_ERRORS",
                          "PREDICT_ERRORS", "STRIPES_DONE"};
-    for (int i = 0; i < 5; i++)
-      ring_read_expect(A_COUNTER + 16'(i), counts_mem[i], {case_name, " ", names[i]});
+    for (int i = 0; i < 5; i++) begin
+      longint total = longint'(counts_mem[i]) * passes;
+      ring_read_expect(A_COUNTER + 16'(i), total > 64'hFFFF_FFFF ? 32'hFFFF_FFFF : 32'(total),
+                       {case_name, " ", names[i]});
+    end
   endtask
 
   // Any write clears a counter, and the counts that follow must stay exact.
@@ -700,38 +726,41 @@ module ec_engine_tb;
     check_counters();
   endtask
 
-  // Mean cycles between the last parity beats of consecutive stripes, skipping the first two.
-  function automatic real stripe_interval(output real limit);
-    limit = 0.0;
-    if (n_par_stripes < 3 || n_par_stripes != n_desc)
-      return -1.0;
-    for (int s = 2; s < n_desc; s++)
-      limit += 1100.0 * stripe_k[s] / 8.0;
-    limit = limit / (n_desc - 2);
-    return real'(stripe_end[n_desc - 1] - stripe_end[1]) / (n_desc - 2);
-  endfunction
+  // Steady rate: the mean interval between the last parity beats of consecutive stripes over
+  // the second half of the run. The last stripe is left out, because it is encoded with no
+  // ingest beside it. The window holds whole passes where the half has room for one, so that
+  // every stripe of the case counts equally often.
+  task automatic rate_check(string name, output real interval);
+    int  last = n_desc - 2;
+    int  count = n_desc / 2 - 1;
+    int  first;
+    real limit = 0.0;
 
-  task automatic rate_check(string name);
-    real limit, interval;
-    run_case(name);
-    interval = stripe_interval(limit);
-    if (interval < 0.0)
-      fail($sformatf("%s: too few parity stripes to measure", name));
-    else begin
-      $display("%s: %0.1f cycles a stripe, limit %0.1f", name, interval, limit);
-      if (interval > limit)
-        fail($sformatf("%s is slower than %0.1f cycles a stripe", name, limit));
+    interval = -1.0;
+    if (n_desc < RATE_STRIPES || n_par_stripes != n_desc) begin
+      fail($sformatf("%s: %0d stripes, %0d with parity, too few for a steady rate",
+                     name, n_desc, n_par_stripes));
+      return;
     end
+    if (count >= case_desc)
+      count -= count % case_desc;
+    first = last - count + 1;
+    for (int s = first; s <= last; s++)
+      limit += 1100.0 * stripe_k[s] / 8.0;
+    limit = limit / count;
+    interval = real'(stripe_end[last] - stripe_end[first - 1]) / count;
+    $display("%s: %0.2f cycles a stripe over stripes %0d to %0d of %0d, limit %0.2f",
+             name, interval, first, last, n_desc, limit);
+    if (interval > limit)
+      fail($sformatf("%s: %0.2f cycles a stripe, over the limit of %0.2f", name, interval, limit));
   endtask
 
   // RUNS
   task automatic test_workload();
-    real limit, interval;
+    real interval;
     run_case("workload");
-    interval = stripe_interval(limit);
-    if (interval < 0.0)
-      fail("workload: too few parity stripes to measure");
-    else
+    rate_check("workload", interval);
+    if (interval >= 0.0)
       $display("FIGURE stripe_cycles %0.1f", interval);
   endtask
 
@@ -782,12 +811,15 @@ module ec_engine_tb;
     end
   endtask
 
+  // Stripes of every k at m = 4, then k = 4 alternating with stripes that share banks
   task automatic test_rates();
-    rate_check("rate_k4");
-    rate_check("rate_k5");
-    rate_check("rate_k6");
-    rate_check("rate_k7");
-    rate_check("mixed");
+    string names [8] = '{"rate_k4", "rate_k5", "rate_k6", "rate_k7",
+                         "rate_k4_k7", "rate_k4_k6", "rate_k4_k5", "mixed"};
+    real interval;
+    foreach (names[i]) begin
+      run_case(names[i]);
+      rate_check(names[i], interval);
+    end
   endtask
 
   // With par_ stalled the first two stripes keep both contexts, so the host must stop
@@ -795,7 +827,7 @@ module ec_engine_tb;
   // so that the beat after the stripe is on offer from the start.
   task automatic test_backpressure();
     int held;
-    load_case("rate_k6");
+    load_case("rate_k6", 2);
     core_reset(6);
     repeat (30) @(posedge clk);
     program_profiles(1'b0);
@@ -867,13 +899,86 @@ module ec_engine_tb;
     join
   endtask
 
+  // A request for this node waits behind a passing request, which waits behind a response
+  // that the stalled ring output holds, while a short core reset comes and goes. It never
+  // reached the core before the reset, so it must be answered RESET and a write must not be
+  // done afterwards.
+  task automatic pending_across_reset(bit write, int reset_delay, int reset_edges, int ready_delay);
+    logic [15:0] addr = write ? 16'h113 : 16'h11F;
+    logic [31:0] kept = {8'd1, 8'd3, 16'h0101};             // word 3 as fill_profile writes it
+    logic [31:0] value = {16'hC0DE, 8'(reset_delay), 8'(reset_edges)};
+    logic [63:0] passing = request_flit(1'b1, 4'd1, 8'h00, 16'h0077, 32'h600D_F00D);
+    logic [63:0] expected [3];
+    logic [7:0]  tag;
+    string       kind = "read";
+    string       what;
+
+    if (write)
+      kind = "write";
+    what = $sformatf("%s held over a core reset of %0d clk edges %0d ring cycles on, ready %0d cycles after",
+                     kind, reset_edges, reset_delay, ready_delay);
+
+    fill_profile(1, config_word(6, 3, 1'b0), "profile 1 before a pending request");
+    commit_expect(1, 32'h8000_01FF, "profile 1 before a pending request");
+    repeat (4) @(posedge ring_clk);
+    if (ring_rx_q.size() != 0)
+      fail($sformatf("%0d stray flits on the ring", ring_rx_q.size()));
+    ring_rx_q.delete();
+    ring_log.delete();
+
+    // ID response held in the output register
+    ring_block = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    tag = ring_tag;
+    ring_tag++;
+    ring_send(request_flit(1'b0, 4'd0, tag, A_ID, 32'd0));
+    expected[0] = {1'b1, 1'b0, 4'd0, ST_OK, tag, A_ID, ID_VALUE};
+    for (int t = 0; t < 400 && !ring_out_valid; t++)
+      @(posedge ring_clk);
+
+    // passing request at the head, then the request for this node behind it
+    tag = ring_tag;
+    ring_tag++;
+    passing[55:48] = tag;
+    ring_send(passing);
+    expected[1] = passing;
+    expected[1][61:58] = 4'd0;
+    tag = ring_tag;
+    ring_tag++;
+    ring_send(request_flit(write, 4'd0, tag, addr, write ? value : 32'd0));
+    expected[2] = {1'b1, write, 4'd0, ST_RESET, tag, addr, write ? value : 32'd0};
+
+    repeat (reset_delay) @(posedge ring_clk);
+    #0.4 rst_n = 1'b0;
+    repeat (reset_edges) @(posedge clk);
+    #0.13 rst_n = 1'b1;
+    repeat (ready_delay) @(posedge ring_clk);
+    ring_block = 1'b0;
+
+    for (int t = 0; t < 400 && ring_log.size() < 3; t++)
+      @(posedge ring_clk);
+    repeat (20) @(posedge ring_clk);
+    if (ring_log.size() != 3)
+      fail($sformatf("%s: %0d flits out, expected 3", what, ring_log.size()));
+    foreach (expected[i])
+      if (i < ring_log.size() && ring_log[i] != expected[i])
+        fail($sformatf("%s: flit %0d is %016h, expected %016h", what, i, ring_log[i], expected[i]));
+    ring_rx_q.delete();
+
+    // the core reset cleared the flags, and the write must not set its own
+    if (write) begin
+      commit_expect(1, 32'd0, {what, ", flags after"});
+      ring_read_expect(addr, kept, {what, ", word after"});
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [1:0]  status;
     logic [31:0] data;
     int delay_ps;
 
     // reset in mid-traffic, ring read meanwhile
-    load_case("rate_k4");
+    load_case("rate_k4", 2);
     core_reset(6);
     repeat (30) @(posedge clk);
     program_profiles(1'b0);
@@ -997,6 +1102,14 @@ module ec_engine_tb;
     repeat (200) @(posedge clk);
     for (int p = 0; p < 4; p++)
       commit_expect(p, 32'd0, $sformatf("profile %0d flags after a test-mode reset", p));
+
+    // a read and a write for this node held in the node over a core reset
+    for (int reset_delay = 1; reset_delay <= 6; reset_delay++)
+      for (int length = 0; length < 3; length++)
+        for (int write = 0; write < 2; write++) begin
+          int ready_delay = 20 + (17 * reset_delay + 7 * length + 20 * write) % 41;
+          pending_across_reset(write[0], reset_delay, 4 + 8 * length, ready_delay);
+        end
   endtask
 
   // Background flits for the ring reset run, with what must come out for each.
@@ -1052,7 +1165,7 @@ module ec_engine_tb;
   task automatic test_ring_reset();
     int next = 0;
     int lost = 0;
-    load_case("workload");
+    load_case("workload", 3);
     core_reset(6);
     repeat (30) @(posedge clk);
     program_profiles(1'b0);
