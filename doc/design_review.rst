@@ -1,7 +1,7 @@
 ec_engine design review
 =======================
 
-The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. Every finding below was shown by a failing case. The last column names the testbench run (``+test=NAME``) or flow run that covers it. A later reading of the plan added R2-1 to R2-4.
+The plan was read against the requirements by reviewers who had no part in it, each working concrete cases through it. Every finding below was shown by a failing case. The last column names the testbench run (``+test=NAME``) or flow run that covers it. A later reading of the plan added R2-1 to R2-4. R3-1 and R3-2 are faults that release 1.1 showed in its bench, worked through the plan in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was read against the requirements by reviewers who had no part in it, e
      - k = 6, m = 4, four slots: the single ``par_`` stream takes 4 beats a slot, so the 8 windows on unshared banks give 8 slots each, not 10.7. Every k from 4 to 8 has no margin at m = 4.
      - serious
      - throughput table with the drain bound; the drain takes the next slot in the cycle after the last row leaves, across stripes; ``ACC_SLOTS`` raised if the rate runs fail
-     - ``workload`` (``stripe_cycles``), ``rates`` (k = 4 to 7 and mixed k)
+     - ``workload`` (``stripe_cycles``), ``rates`` (k = 4 to 7, alternating and mixed k)
    * - DR-2
      - rebuild at k = 4 from row 100: surviving sectors carry 400, 400, 400, 400, 401 and so on, but base + s was expected, so 14 of 16 sectors count as errors
      - serious
@@ -72,3 +72,13 @@ The plan was read against the requirements by reviewers who had no part in it, e
      - serious
      - a written flag for each profile word, cleared by core reset; a commit without all nine flags returns ERROR
      - ``core_reset`` (partial write, reset, commit refused)
+   * - R3-1
+     - a read for this node waits behind a passing request while ``ring_out_ready`` is low, and a core reset of 4 ``clk`` edges comes and goes: the node samples the reset level only when the request reaches the head, executes it after the reset and answers OK (a committed profile reads as zero, a write sets its flag)
+     - serious
+     - the ring node remembers a core reset seen while its request is pending, until the response leaves, and answers RESET without a bridge request
+     - ``core_reset`` (36 held reads and writes over short resets)
+   * - R3-2
+     - stripes alternating k = 4 and k = 7 at m = 4 with four slots: under the ingest of the k = 4 stripe the k = 7 stripe shares three banks, so at most 80 of its 128 slots finish there. Over any sequence the window bound is exactly 128 slots a stripe, and the losses at each change of k put the alternation at 762.5 cycles against 756.25
+     - serious
+     - the plan derives the bound for any sequence, 8 (``ACC_SLOTS`` - 4) (k - 4) slots to spare a stripe on the mean k; ``ACC_SLOTS`` is 5
+     - ``rates`` (alternating k = 4 with 5, 6 and 7 in steady state), ``workload``

@@ -327,7 +327,7 @@ Where requests meet
    * - counter write against a counted event in one cycle
      - the counter clears, and that event is lost
    * - bridge request against a core reset
-     - RESET status, or OK if the core had already answered. Never zero with an OK status for a read that was not done
+     - RESET status, or OK if the core had already answered. A request still waiting in the node behind other flits when the core is reset is answered RESET and not executed. Never zero with an OK status for a read that was not done
    * - bridge request against a ring reset
      - the request is lost; a write may or may not have taken effect
    * - host beat against a core reset
