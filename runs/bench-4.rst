@@ -85,3 +85,8 @@ With release 1.1's ring node every case fails. A read is answered OK with data z
     BENCH FAIL: write held over a core reset of 4 clk edges 1 ring cycles on, ready 57 cycles after, flags after: read 11f gave status 0 data 00000008, expected OK 00000000
 
 The node sampled the synchronized core reset level only when the request reached the head of its buffer, and a short reset had come and gone by then. It now remembers a reset seen while its request is pending, until the response leaves, and the ``core_reset`` run passes with all 36 cases.
+
+Sign-off's function checks
+--------------------------
+
+``make check`` (``signoff run --only lock,design,bench,mutants,coverage``) on the same RTL and bench passed: bench 16 of 16, coverage 99.7% of lines and 99.1% of branches, mutants 30 of 30 in the main draw and 19 of 20 in the control draw. The survivor is the next-bank hint of the ingest (survivor 96), which changes only the order of reads. It survives the steady-state rate cases as well, since the alternations keep within their limits with it, and it stays a listed test weakness.
