@@ -25,9 +25,45 @@ set masters_before [inst_masters]
 global_route -start_incremental
 
 # CLOCK-PIN SLEW AT TT
-# Read only: this round changes no clock net's pins, so the first round's
-# splits stand, and the count goes to the round's report.
+# This round changes no clock net's pins, so the first round's splits stand,
+# and the count goes to the round's report.
 set clock_tt_over [llength [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.txt 54.0]]
+
+# LEAF DRIVERS
+# A split in the first round leaves the leaf's driver where it was, and the
+# loads that it keeps can then lie to one side of it. In run route-14 the
+# driver of an accumulator leaf sat 22 um west of its 18 remaining loads, and
+# their pins came out of the route at up to 62.9 ps at TT. The driver of a
+# leaf with a pin over 57 ps (95% of the limit) moves to the centre of its
+# loads, and its two nets are routed again. The timing below still reads
+# their extraction from before the move.
+set moved_drivers {}
+foreach row [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.txt 57.0] {
+  set driver_name [lindex $row 2]
+  if {$driver_name in $moved_drivers} continue
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "clock-pin slew list names driver $driver_name, not a buffer in the design"
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  set master [$driver getMaster]
+  set x [expr {$sum_x / $loads - [$master getWidth] / 2}]
+  set y [expr {$sum_y / $loads - [$master getHeight] / 2}]
+  set box [$driver getBBox]
+  puts [format "leaf driver %s: %d loads, moved from (%.3f, %.3f) to (%.3f, %.3f)" $driver_name $loads \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  $driver setLocation $x $y
+  lappend moved_drivers $driver_name
+}
 
 # CLOCK BALANCE
 # Skew is judged here, on the extracted layout, and the clock buffers above
@@ -55,6 +91,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $masters_before $name]} continue
   if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {$name in $moved_drivers} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -74,6 +111,16 @@ dict for {name pins} [net_signatures] {
     incr opened
   }
 }
+foreach name $moved_drivers {
+  set inst [$block findInst $name]
+  foreach pin {A Y} {
+    set wire [[[$inst findITerm $pin] getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr opened
+    }
+  }
+}
 set joint_nets 0
 foreach net_name [lsort -unique [lmap joint [pin_joints] {lindex $joint 0}]] {
   odb::dbWire_destroy [[$block findNet $net_name] getWire]
@@ -88,6 +135,7 @@ report_stage eco_timing
 set report [open $report_dir/eco_timing.txt a]
 puts $report [format "clock balanced   %d buffers resized" [llength $balance_steps]]
 puts $report [format "clock pins at TT %d over 54 ps on the routed first-round layout" $clock_tt_over]
+puts $report [format "leaf drivers     %d moved to the centre of their loads" [llength $moved_drivers]]
 puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d" $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
