@@ -132,13 +132,18 @@ The datapath to ``regs``: ``prof_busy[p]`` (combinational: profile of a valid co
 Throughput
 ----------
 
-A stripe is encoded while the next one is ingested, which is why each bank holds two chunks. The ingest writes one bank on every cycle of a sector, and those 32 cycles are called a window. A stripe arrives in 4k windows at one beat a cycle, and the engine must finish the 128 slots of the previous stripe in that time, whatever its k.
+A stripe is encoded while the next one is ingested, which is why each bank holds two chunks. The ingest writes one bank on every cycle of a sector, and those 32 cycles are called a window. A stripe of k fragments arrives in 4k windows at one beat a cycle. Its slots can start once its first k sectors are in, but the 32 slots of its last chunk sector wait for its last k sectors, and the stripe after next cannot start until it has finished. In a sustained stream each stripe's 128 slots therefore finish during its own ingest and the next stripe's.
 
-A slot needs one read from each of its stripe's k banks, and no read goes to the bank that the ingest writes that cycle. A slot that finishes inside a window must therefore have read the written bank before the window began, and it holds an accumulator entry from then on. At most ``ACC_SLOTS`` slots can do so, which bounds the rate to ``ACC_SLOTS`` slots a window wherever the written bank belongs to both stripes. The two stripes use 2k of the eight banks, so 2k - 8 banks are common to both. Each is written for four windows, which gives 4(2k - 8) common windows.
+A slot needs one read from each of its stripe's k banks, and no read goes to the bank that the ingest writes that cycle. A slot that finishes inside a window must therefore have read the written bank before the window began, and it holds an accumulator entry from then on. At most ``ACC_SLOTS`` slots can do so, which bounds a window that writes a bank of the stripe being encoded to ``ACC_SLOTS`` finished slots. In the other windows the drain is the limit, because each slot sends m beats on the one ``par_`` stream, which gives 32/m slots a window. The two lanes read two banks a cycle, which would allow 64/k slots a window. That is at least 8 for every k up to 8, so at m = 4 the drain bound of 8 is the tighter one, and m = 4 is the worst case below.
 
-In the other windows the drain is the limit, because each slot sends m beats on the one ``par_`` stream, which gives 32/m slots a window. The two lanes read two banks a cycle, which would allow 64/k slots a window. That is at least 8 for every k up to 8, so at m = 4 the drain bound of 8 is the tighter one.
+Pairs of stripes
+~~~~~~~~~~~~~~~~
 
-The table gives the slots that can finish during one stripe's ingest at m = 4, the worst case, against the 128 that the previous stripe needs.
+Stripe n + 1 starts at the bank after the last bank of stripe n. Two consecutive stripes of a and then b fragments therefore share c = a + b - 8 banks (none when a + b is 8 or less). Each bank is written for four windows, so 4c of the 4b windows of the second stripe's ingest write a bank that both stripes use. With S for ``ACC_SLOTS``, the slots of both stripes that can finish during that ingest number at most
+
+   N(a, b) = 4c S + 8 x 4(b - c) = 32b - 4c(8 - S).
+
+Every stripe of a sustained stream needs 128 slots, and every ingest gives at most N, so the host keeps its pace only if N averages at least 128 over the stream. For a stream of one k, N = 32k - 4(2k - 8)(8 - S), which the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +185,38 @@ The table gives the slots that can finish during one stripe's ingest at m = 4, t
      - 160
      - 192
 
-At k = 4 and m = 4 the parity stream carries as many beats as the host stream, so ``par_`` is busy on every cycle whatever the slot count. Four slots give exactly 128 at every k, which meets the rate with no cycle to spare. The host needs 128k cycles for a stripe (1,024 at k = 8), and the limit of 1,100 x k / 8 cycles leaves 76 cycles in 1,100, about 7%, for the scheduler's losses. The scheduler must therefore read first the bank whose window comes next, and it must never let two lanes wait on one bank. The drain must take the next finished slot in the cycle after row m - 1 of the previous slot leaves, across stripe boundaries too.
+Mixed k
+~~~~~~~
+
+Write d = k - 4 for each stripe. With every k from 4 to 8, c is exactly d_a + d_b, so N(a, b) - 128 = 32 d_b - 4(8 - S)(d_a + d_b). Over a long stream each stripe's d appears once as the first of a pair and once as the second, so the mean of N - 128 over the stream is
+
+   32 d' - 8(8 - S) d' = 8(S - 4) d',
+
+where d' is the mean of k - 4 over the stripes. This holds for any order of k, not only for alternation, and for every m up to 4, since a smaller m only raises the drain bound.
+
+- With four slots the bound is exactly 128 for every sequence, so the engine keeps the host's pace only if the scheduler loses no cycle. The pairs are far from even: under the ingest of a k = 4 stripe, a k = 7 stripe shares three banks with it, and N(7, 4) is 80, while N(4, 7) is 176. The work of the k = 7 stripe must move to its own ingest, and the losses at every change of stripe add up. Stripes that alternate k = 4 with k = 6 or 7 ran 5 and 6 cycles a stripe over the limit in steady state (run bench-4).
+- With five slots every sequence has 8 d' slots a stripe to spare, 12 for an alternation of k = 4 and 7 and 4 for one of k = 4 and 5. The host sets the pace, 128k cycles a stripe, wherever the scheduler recovers its losses within that spare.
+- At k = 4 alone no window is common, and ``par_`` carries as many beats as the host stream, so it is busy on every cycle whatever the slot count. The limit of 1,100 x k / 8 cycles leaves 7% over the host's 128k cycles for the scheduler's losses.
+
+The scheduler must therefore read first the bank whose window comes next, and it must never let two lanes wait on one bank. The drain must take the next finished slot in the cycle after row m - 1 of the previous slot leaves, across stripe boundaries too.
 
 Sizing ``ACC_SLOTS``
 ~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis runs at 4, the planned value. ``ACC_SLOTS`` is then set to the value from 4 to 6 whose logic cell count comes nearest the requirements' estimate of 50,000 cells, and it is raised only if a throughput run fails at that value. Values of 2 and 3 cannot meet the rate at k = 8, where all 32 windows are common and give only 64 or 96 slots.
+The first synthesis ran at 4, the planned value. ``ACC_SLOTS`` was to be set to the value from 4 to 6 whose logic cell count comes nearest the requirements' estimate of 50,000 cells, and to be raised only if a throughput run failed at that value. Values of 2 and 3 cannot meet the rate at k = 8, where all 32 windows are common and give only 64 or 96 slots. The first synthesis at 4 gave 64,020 logic cells, buffers and inverters aside (run trial-1), above 50,000 already.
 
-The first synthesis at ``ACC_SLOTS = 4`` gave 64,020 logic cells, buffers and inverters aside (run trial-1). That is above 50,000 already, so ``ACC_SLOTS`` stays at 4. No throughput run fails at 4.
+``ACC_SLOTS`` is 5. At 4 the rate runs of one k each met the rate, but the steady-state runs of alternating k missed it, as derived above (run bench-4). Five is the smallest value that leaves slots to spare for every sequence with k above 4, and every rate run meets the limit with it (run bench-4). The fifth slot adds 528 flops, and the synthesized netlist fills 55.1% of the frozen core instead of 53.5% (run route-14).
 
-The size given for integration is the cell count of the synthesized netlist. In run route-11 it has 80,134 cells (80,126 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 65,700 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
+The size given for integration is the cell count of the synthesized netlist. In run route-14 it has 84,635 cells (84,627 standard cells and the eight SRAMs) against the requirements' estimate of 50,000. With buffers, inverters and the SRAMs aside, it has 70,101 logic cells, which is the measure used above. ``make unit-cells`` splits the netlist by unit. A flop belongs to the unit in its name. Any other cell belongs to the unit whose registers its outputs reach before the next register, and a cell that reaches more than one unit (the ports count as one) is counted as shared. Area is the LEF footprint.
 
 The count is over the estimate for these reasons:
 
-- The two multiply lanes and the accumulator file hold 45,242 cells, 56% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 4 the accumulator file holds 2,048 row flops (four slots of four 128-bit rows) and their merge logic.
-- Buffers and inverters make up 14,426 cells (18.0%), and 3,163 of them drive nets that reach more than one unit.
-- Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 681 um2 of area, 0.073 um2 on each of the 9,326 flops.
-- The routed netlist of run route-3 had 87,166 standard cells. The clock tree, 5,988 hold buffers and the repair buffers come on top of the synthesized count.
+- The two multiply lanes with their input stage and the accumulator file hold 48,535 cells, 57% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 5 the accumulator file holds 2,560 row flops (five slots of four 128-bit rows) and their merge logic.
+- Buffers and inverters make up 14,526 cells (17.2%), and 4,672 of them drive nets that reach more than one unit.
+- Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 0.073 um2 on each of the 9,895 flops, 722 um2 in all.
+- The routed netlist of run route-14 has 95,097 standard cells. The clock tree, 8,027 hold buffers and the repair buffers come on top of the synthesized count.
 
-.. list-table:: Synthesized netlist by unit (run route-11)
+.. list-table:: Synthesized netlist by unit (run route-14)
    :header-rows: 1
 
    * - unit
@@ -207,126 +225,146 @@ The count is over the estimate for these reasons:
      - buffers and inverters
      - area (um2)
    * - ``host_rx``
-     - 1,710
+     - 1,704
      - 389
      - 131
-     - 227.5
+     - 229.7
    * - ``desc_queue``
-     - 638
+     - 636
      - 196
-     - 172
-     - 93.5
+     - 170
+     - 93.3
    * - ``ingest``
-     - 9,196
+     - 9,048
      - 1,309
-     - 1,101
-     - 1,172.2
+     - 952
+     - 1,164.4
    * - ``src_tx``
-     - 1,653
+     - 1,540
      - 394
-     - 288
-     - 228.3
+     - 175
+     - 223.3
    * - ``stripe_buffer``, SRAMs included
-     - 2,855
-     - 604
-     - 896
-     - 11,582.7
+     - 2,828
+     - 598
+     - 764
+     - 11,584.5
    * - ``scheduler``
-     - 656
-     - 93
-     - 120
-     - 77.7
+     - 924
+     - 140
+     - 161
+     - 112.3
    * - ``gf_lane`` input stage and the bank selection before it, both lanes
-     - 4,828
+     - 4,829
      - 266
-     - 1,472
-     - 440.3
+     - 1,473
+     - 440.4
    * - ``gf_lane`` past the input stage, both lanes
      - 24,642
      - 1,340
-     - 2,197
-     - 2,947.1
+     - 2,183
+     - 2,946.3
    * - ``acc_file``
-     - 15,772
-     - 2,116
-     - 1,773
-     - 2,155.5
+     - 19,064
+     - 2,645
+     - 1,885
+     - 2,632.4
    * - ``drain``
-     - 8,235
+     - 7,628
      - 861
-     - 2,092
-     - 969.9
+     - 1,187
+     - 970.7
    * - ``ring_node``
-     - 1,212
-     - 291
-     - 186
-     - 168.0
+     - 1,151
+     - 292
+     - 121
+     - 163.8
    * - ``bridge_core``
      - 286
      - 94
      - 24
-     - 43.9
+     - 44.0
    * - ``regs``
-     - 4,175
+     - 3,950
      - 1,359
-     - 745
-     - 675.4
+     - 564
+     - 671.8
    * - ``reset_sync``, both domains
      - 8
      - 6
      - 2
      - 1.8
-   * - top level (``acc_free`` and seven flops named by synthesis)
-     - 8
-     - 8
+   * - top level (``acc_free`` and five flops named by synthesis)
+     - 6
+     - 6
      - 0
-     - 2.3
+     - 1.7
    * - output ports only
-     - 65
+     - 63
      - 0
-     - 64
-     - 3.1
+     - 62
+     - 3.0
    * - shared
-     - 4,195
+     - 6,328
      - 0
-     - 3,163
-     - 274.6
+     - 4,672
+     - 417.0
    * - total
-     - 80,134
-     - 9,326
-     - 14,426
-     - 21,063.8
+     - 84,635
+     - 9,895
+     - 14,526
+     - 21,700.5
 
 Measured rate
 ~~~~~~~~~~~~~
 
-The figure ``stripe_cycles`` is the mean number of cycles between the last parity beats of consecutive stripes, over the workload's stripes after the first two (six intervals, stripes 1 to 7), at k = 8 and m = 4 with no back-pressure. The rate runs take the same mean over their own stripes after the first two and hold it to the mean of 1,100 x k / 8 over those stripes.
+The rate is measured in steady state. A rate case sends a period of stripes back to back until it has 26 to 30 stripes, and the figure is the mean number of cycles between the last parity beats of consecutive stripes over the second half of them, leaving out the last. The first stripes run ahead while the buffer fills, and the last is encoded with no ingest beside it, so both are kept out. The limit of a case is the mean of 1,100 x k / 8 over the same stripes, and the figure ``stripe_cycles`` is that of the workload, at k = 8 and m = 4 with no back-pressure. Every case is at m = 4 (run bench-4).
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - case
      - cycles a stripe
      - limit
-     - source
+     - host alone
    * - ``workload``, k = 8 (``stripe_cycles``)
-     - 1005.3
+     - 1024.0
      - 1,100
-     - bench-1
-   * - ``rates``, k = 7
-     - 892.0
+     - 1,024
+   * - ``rate_k7``
+     - 896.0
      - 962.5
-     - bench-1
-   * - ``rates``, mixed k
-     - 788.9
-     - 842.2
-     - bench-1
-   * - ``rates``, k = 4 to 6
-     - passed, figures not recorded
-     - 550 to 825
-     - bench-1
+     - 896
+   * - ``rate_k6``
+     - 768.0
+     - 825
+     - 768
+   * - ``rate_k5``
+     - 640.0
+     - 687.5
+     - 640
+   * - ``rate_k4``
+     - 516.5
+     - 550
+     - 512
+   * - ``rate_k4_k7``, k = 4 and 7 alternating
+     - 709.17
+     - 756.25
+     - 704
+   * - ``rate_k4_k6``, k = 4 and 6 alternating
+     - 658.5
+     - 687.5
+     - 640
+   * - ``rate_k4_k5``, k = 4 and 5 alternating
+     - 600.5
+     - 618.75
+     - 576
+   * - ``mixed``, k = 4, 5, 7 and 8
+     - 768.0
+     - 825
+     - 768
 
-Note that 1005.3 is below the 1,024 cycles in which the host can send a stripe at k = 8. From the last host beat of stripe 1 to that of stripe 7 there are at least 6 x 1,024 = 6,144 cycles, and the six intervals add up to about 6,032. The last parity beat of stripe 1, which is encoded under the ingest of stripe 2, therefore trails its last host beat by at least 112 cycles more than that of stripe 7, which is encoded under no ingest. The mean runs below the steady interval, which is at least 1,024 cycles and has not been measured on its own. The rate runs share this end effect (k = 7 gives 892.0 against 896 host cycles).
+With one k from 5 to 8 the engine keeps the host's pace exactly, so those cases catch only a loss of more than the 7% in the limit. The alternations are the tighter test: at four slots ``rate_k4_k7`` and ``rate_k4_k6`` fail (762.5 and 692.5 cycles).
 
 Parity latency
 --------------
@@ -403,7 +441,7 @@ The outline is a rectangle whose core is 1.5 times as wide, east to west, as it 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The script stops when a later netlist fills the frozen core to more than 1.5 points off 53%, since the outline would then have to be derived again.
+The RTL was frozen at commit b88de07. From then on an RTL change needs a reason from a report, a review or a failing test, and its commit names it. The outline below was derived from that RTL's synthesized netlist (run place-5) and is written into the floorplan script as fixed numbers. The outline has been one of the locked limits since, so a later netlist is placed in it. The script stops when a netlist fills the frozen core to less than 51.5%, or to more than the placement density of 0.60 less 4 points, which leaves room for the scan swap (1.8 points at five slots) and the placement repair (1.0 point in run route-14).
 
 Changes after freeze:
 
@@ -416,6 +454,10 @@ Changes after freeze:
      - The whole sign-off run of route-2 failed the RTL compare on the eight bits of ``bank_addr[1]``. Synthesis had mapped the unpacked array as a memory of two 32-bit words, so its flops were named ``bank_addr[0][0..31]`` and ``bank_addr[1][0..31]`` and paired with the wrong RTL bits. As a packed array it keeps one flop per bit under the RTL's own index. The netlist's flop count is unchanged (8,942).
    * - ``write_data`` in ``stripe_buffer`` is held once for each bank pair (``write_data[p]`` feeds banks 2p and 2p + 1) and loads only on a write to its pair
      - In run route-10 the hottest standard-cell tile lay 93.7 um from the sensor keep-out, among the repeaters that carried the one shared write data register down the SRAM channels to all eight banks, at the write rate, and four placements before it had left the hot spot in the same channels. With a copy for each pair, the copies of the three other pairs hold still, and their wires switch a quarter as often on average. At placement the hot spot moved to 25.5 um of the keep-out, and with the pair gaps blocked to 5.5 um (run trial-3). The write latency and the bank timing are unchanged. The synthesized netlist goes from 78,040 cells and 8,942 flops to 80,134 cells and 9,326 flops, and the core's fill at the frozen outline from 52.9% to 53.5%.
+   * - ``ring_node`` remembers a core reset seen while its request for this node is pending, and answers RESET when the request reaches the head
+     - A read or write for this node that waited behind other flits while a short core reset came and went was executed after the reset and answered OK, since the node sampled the reset level only at the head (R3-1, run bench-4). One flop is added.
+   * - ``ACC_SLOTS`` from 4 to 5
+     - Stripes alternating k = 4 with k = 6 or 7 missed the rate at four slots in steady state (R3-2, run bench-4). The synthesized netlist goes from 80,134 cells and 9,326 flops to 84,635 cells and 9,895 flops, and the core's fill at the frozen outline from 53.5% to 55.1% (run route-14).
 
 The derivation sums the footprints of all instances of the synthesized netlist and divides by 0.53. The core height is the square root of that area over 1.5, rounded up to whole rows of 0.270 um, and the width is 1.5 times the height, rounded up to whole sites of 0.054 um. The die adds a margin of 2.16 um, a whole number of sites and rows, on every side.
 
@@ -542,11 +584,11 @@ Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of 
 
 The plan gives the tree of ``clk`` two budgets of its own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
 
-The accumulator rows hang behind four clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops.
+The accumulator rows hang behind five clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
-Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps. Run route-11 showed that the first round's clock-pin rule, 50 ps at SS, lay well inside sign-off's measure of 60 ps at TT: it sized 104 leaves from BUFx16f to BUFx24, 142 pins were still over 50 ps at SS after it, and the spread grew from 58.3 to 71.5 ps once the round was routed. The first round now times the routed layout at TT alone (``flow/clock_slew_tt.tcl``) and splits each leaf with a pin over 54 ps, 90% of the limit, toward that pin; a pin over the limit still on its leaf after a split splits it again, up to three splits a leaf, and a leaf is sized up only where it cannot be split. In run route-12 the routed layout had 48 pins over 54 ps at TT (worst 66.5 ps) under five leaves; the round made six splits, sized no clock buffer, and its detailed route took 25 minutes against route-11's 64.
+Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps. Run route-11 showed that the first round's clock-pin rule, 50 ps at SS, lay well inside sign-off's measure of 60 ps at TT: it sized 104 leaves from BUFx16f to BUFx24, 142 pins were still over 50 ps at SS after it, and the spread grew from 58.3 to 71.5 ps once the round was routed. The first round now times the routed layout at TT alone (``flow/clock_slew_tt.tcl``) and splits each leaf with a pin over 54 ps, 90% of the limit, toward that pin; a pin over the limit still on its leaf after a split splits it again, up to three splits a leaf, and a leaf is sized up only where it cannot be split. In run route-12 the routed layout had 48 pins over 54 ps at TT (worst 66.5 ps) under five leaves; the round made six splits, sized no clock buffer, and its detailed route took 25 minutes against route-11's 64. A split leaves the leaf's driver where it was, so the loads that it keeps can lie to one side of it. In run route-14 one such part came out of the route at 62.9 ps at TT, and a BUFx24 in the driver's place gave only 62.2 ps, since the wire sets the slew. The timing round therefore moves the driver of a leaf with a pin over 57 ps at TT to the centre of its loads and routes its two nets again, which took that leaf's worst pin to 21.6 ps.
 
 Verification
 ------------
@@ -561,13 +603,13 @@ The testbench drives and watches only the ports. It checks every output beat, ev
      - checks
    * - ``workload``
      - ``workload``
-     - eight encode stripes at k = 8 and m = 4, one with reference tags across the 32-bit wrap, and prints ``stripe_cycles``
+     - 27 encode stripes at k = 8 and m = 4, every third with reference tags across the 32-bit wrap, holds the steady rate to 1,100 cycles and prints ``stripe_cycles``
    * - ``latency``
      - ``latency``
      - one stripe at k = 4 and m = 4 with its last host beat held back, no early output, and prints ``parity_latency_cycles``
    * - ``rates``
-     - ``rate_k4`` to ``rate_k7``, ``mixed``
-     - six stripes at each k from 4 to 7 and ten of mixed k (4, 5, 7, 8), all at m = 4, each against 1,100 x k / 8 cycles a stripe
+     - ``rate_k4`` to ``rate_k7``, ``rate_k4_k7``, ``rate_k4_k6``, ``rate_k4_k5``, ``mixed``
+     - 26 to 30 stripes of each k from 4 to 7, of k = 4 alternating with 7, 6 and 5, and of mixed k (4, 5, 7, 8), all at m = 4, each against the mean of 1,100 x k / 8 cycles a stripe in steady state
    * - ``rebuild``
      - ``rebuild_single``, ``rebuild_double``
      - single erasure from row 0 at k = 6 with prediction, a planted reference tag error and a stale guard, then a double erasure with a general decode matrix and no prediction
@@ -582,7 +624,7 @@ The testbench drives and watches only the ports. It checks every output beat, ev
      - the error case under the same gaps
    * - ``core_reset``
      - ``rate_k4``, ``latency``
-     - reset in mid-traffic with a ring read during it (RESET) and a restart, a reset swept across a counter read in ten steps, and a profile written across a reset whose commit returns ERROR
+     - reset in mid-traffic with a ring read during it (RESET) and a restart, a reset swept across a counter read in ten steps, a profile written across a reset whose commit returns ERROR, and 36 reads and writes for this node held in the node behind other flits over a short reset, each answered RESET with nothing done
    * - ``ring_reset``
      - ``workload``
      - ring reset with flits in the node while stripes run, only flits taken before the release lost, a read taken at the first chance after the release, and the stripes complete
@@ -590,7 +632,7 @@ The testbench drives and watches only the ports. It checks every output beat, ev
      - ``reload``
      - BUSY on a write to a running profile, reload of a profile that a queued descriptor waits for, register map statuses, and forwarding of requests and responses
 
-Each case is a folder ``tests/cases/<case>/`` of hex files, one value a line, which the testbench reads with ``$readmemh``. The reference model's case generator writes them (``make cases``), and they are committed with it.
+Each case is a folder ``tests/cases/<case>/`` of hex files, one value a line, which the testbench reads with ``$readmemh``. The files hold one pass of the case, and the testbench sends the pass as many times as ``sizes.hex`` gives, checking each output beat against its place in the pass and the counters against the sum over the passes. The reference model's case generator writes them (``make cases``), and they are committed with it.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +642,7 @@ Each case is a folder ``tests/cases/<case>/`` of hex files, one value a line, wh
      - contents
    * - ``sizes.hex``
      - 32 bits
-     - line counts of ``ring``, ``desc``, ``host``, ``src``, ``par`` and ``ring2``
+     - line counts of ``ring``, ``desc``, ``host``, ``src``, ``par`` and ``ring2``, then the number of passes
    * - ``ring.hex``
      - 48 bits
      - register writes before traffic, address (16) above data (32)
@@ -618,6 +660,6 @@ Each case is a folder ``tests/cases/<case>/`` of hex files, one value a line, wh
      - expected output beats, ``tdest`` (3) above ``tlast``, ``tuser`` and ``tdata``
    * - ``counts.hex``
      - 32 bits
-     - expected ``GUARD_ERRORS``, ``REFTAG_ERRORS``, ``FRAME_ERRORS``, ``PREDICT_ERRORS`` and ``STRIPES_DONE`` at the end
+     - expected ``GUARD_ERRORS``, ``REFTAG_ERRORS``, ``FRAME_ERRORS``, ``PREDICT_ERRORS`` and ``STRIPES_DONE`` after one pass
 
 Sign-off judges the two figures against their limits and repeats the runs for coverage and mutants. A mutant inverts or sticks one bit of an operator, condition, constant or register, or drops a reset, and the runs must catch 26 of 30 drawn over all modules and 14 of 20 more drawn in control logic. The mutant check passed in run bench-1, and its survivors are listed there as open test weaknesses. Coverage asks for 90% of the lines and branches over all runs together. It joins at RTL freeze and has not been run.

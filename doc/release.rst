@@ -1,13 +1,18 @@
-ec_engine release 1.1
+ec_engine release 1.2
 =====================
 
 ``ec_engine`` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. It is delivered as one flat hard macro on ASAP7 of 247.32 um by 166.32 um, with eight ``fakeram_256x128`` SRAMs, ``clk`` at 941 ps and ``ring_clk`` at 5.0 ns. The ports and registers are given in the interface specification, and pins, supplies, clocks, resets and test in the integration notes.
 
-Release 1.1 is commit 71c3a12, built by one ``make signoff THREADS=14`` in a fresh clone with an empty build folder (run route-13). That command ran the sign-off (``signoff run signoff/ec_engine.toml --record``: SIGNOFF PASS, 28 checks), the project's own checks and the hand-off views, all passing. The release sign-off (``signoff run signoff/ec_engine.toml --release``) then ran on the same build in the same checkout::
+Release 1.2 is the design of commit 978c28a, built by run route-14: ``make build/flow/6_final.gds THREADS=12`` in a fresh clone of commit ba7cc2a with an empty build folder, the ECO timing round again at commit 978c28a, and ``make signoff THREADS=14`` at commit 978c28a in that checkout, which took every layout stage as built. The sign-off (``signoff run signoff/ec_engine.toml --record``) gave SIGNOFF PASS, 28 checks. The project's own checks pass except for two items, which stand in ``signoff/pending``: the final layout fills 60.04% of the core against the flow's placement density of 0.60, and the Liberty models' clock-to-output of ``ring_out_valid`` lies 6.1 to 6.2 ps above sign-off's against the views check's 5 ps. The release sign-off (``signoff run signoff/ec_engine.toml --release``) then ran on the same build in the same checkout, at commit 64fd3fb, which adds only those two rows::
 
     SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The block is signed off. Release 1.1 replaces release 1.0 (commit a135ab6, run release-1), which was not signed off. Between the two, the RTL holds the write data once for each SRAM pair, the floorplan keeps cells out of the gaps between SRAM pairs, the clock tree and the ECO stage were reworked to the plan's budgets, and no hold buffer drives an SRAM input. The pins, the supply straps, the outline and the sensor keep-out are where release 1.0 had them.
+Release 1.2 replaces release 1.1 (commit 71c3a12, run route-13) and changes the function in two places:
+
+- A read or write for this node that waits in the ring node behind other flits while a short core reset comes and goes is answered RESET and not executed. Release 1.1 executed it after the reset and answered OK.
+- The accumulator file has five slots instead of four, so that every sequence of stripes with k from 4 to 8 and m up to 4 meets 1,100 x k / 8 cycles a stripe in steady state. Release 1.1 ran stripes that alternate k = 4 with k = 6 or 7 at m = 4 up to 6 cycles a stripe over that rate.
+
+The ECO stage also reads the constraints again after the extracted parasitics, so its port budgets count from the reference register that sign-off uses, and its timing round moves a clock leaf's driver to the centre of its loads where a pin is near the TT slew limit. The pins, the supply straps, the outline and the sensor keep-out are where release 1.1 had them.
 
 Release figures
 ---------------
@@ -18,21 +23,21 @@ Release figures
    * - figure
      - value
    * - cells, synthesized and routed
-     - 80,126 and 87,891, with 8 SRAMs
+     - 84,627 and 95,097, with 8 SRAMs
    * - setup worst slack at SS, hold worst slack
-     - +10.6 ps at SS; +0.5 ps at SS, +0.9 ps at FF
+     - +6.8 ps at SS; +21.1 ps at SS, +1.2 ps at FF
    * - ``clk`` mean arrival at the registers, SS, TT and FF
-     - 259.8, 206.5 and 179.8 ps
+     - @REL_ARRIVALS@
    * - ``clk`` skew and insertion at SS (the plan's budgets: 60 ps, 350 ps)
-     - 53.4 ps and 305.8 ps
+     - 51.5 ps and 324.9 ps
    * - static IR drop, ``VDD`` and ``VSS`` (estimate)
-     - 0.28% and 0.26%
+     - 0.28% and 0.28%
    * - power at TT on the workload (estimate)
-     - 76.9 mW
+     - 79.9 mW
    * - hottest standard-cell tile from the sensor keep-out
      - 5.5 um
-   * - ``stripe_cycles`` at k = 8, m = 4, and parity latency
-     - 1005.3 cycles, 7 cycles
+   * - ``stripe_cycles`` at k = 8, m = 4 in steady state, and parity latency
+     - 1024.0 cycles, 7 cycles
    * - gate-level runs, DRC and LVS
      - pass
 
@@ -65,4 +70,5 @@ Known limitations
 - The ``fakeram_256x128`` Liberty has only a typical view, used at every corner with a 10% derate. SRAM timing, SRAM power and the 3 mW per SRAM in the drop are estimates.
 - The LEF abstract leaves M1 to M4 open over the thermal sensor keep-out, but the macro's outline is a plain rectangle, so the sensor must be placed in the opening as a fixed instance. The keep-out is given in the integration notes and in the DEF.
 - The mode constraints under ``constraints/`` take their port budgets from the installed sign-off command, so a flow that reads them needs that installation. The flat SDC views do not.
-- Margins are small: hold +0.5 ps at SS on the ``scan_in[6]`` input path, setup +10.6 ps, clock-pin slew 4.9 ps under its limit. The integration notes list them under Known weaknesses with what a chip flow should allow for.
+- The Liberty models' clock-to-output of ``ring_out_valid`` is 6.1 to 6.2 ps later than sign-off's, so a chip timer that uses the models sees that output slightly late. The early side was not compared.
+- Margins are small: hold +1.2 ps at FF on a scan hop inside the accumulator file, setup +6.8 ps, clock-pin slew 6.7 ps under its limit. The integration notes list them under Known weaknesses with what a chip flow should allow for.

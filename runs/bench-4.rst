@@ -1,5 +1,5 @@
 bench-4: steady-state rate, accumulator slots and a ring request held across a core reset
-========================================================================================
+=========================================================================================
 
 The ``workload``, ``rates`` and ``core_reset`` runs were built with Verilator (zero start state, no read probe) at commit b7276ea on three copies of the RTL: as committed (``ACC_SLOTS`` = 5), the same with ``ACC_SLOTS`` = 4, and the same with release 1.1's ``ring_node`` (commit c104149). The other runs and the random-start builds were not run on the copies.
 

@@ -211,3 +211,12 @@ Runs
      - 0
      - 0 router violations, DRC pass on 85 of 425 windows
      - 87,891 cells, 57.7%
+   * - route-14
+     - ba7cc2a (clean checkout, empty build folder) to the GDS; 978c28a from the ECO timing round, then ``make signoff`` (record in ``route-14.rst``)
+     - SIGNOFF PASS, 28 checks, and the release bars (29); own checks pass but for utilization (60.04%) and the views' ``ring_out_valid`` clock-to-output (+6.1 ps); release 1.2
+     - +6.8
+     - 0
+     - +1.2 ps at FF, +21.1 ps at SS
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 95,097 cells, 60.0%

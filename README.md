@@ -2,67 +2,69 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine of route-13, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-13/final.png)
+![routed ec_engine of route-14, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-14/final.png)
 
-The design is **signed off**: run route-13 (`runs/route-13.rst`) is one `make signoff THREADS=14` in a fresh clone of commit 71c3a12 with an empty build folder, ECO stage included. Its `signoff run signoff/ec_engine.toml --record` gave SIGNOFF PASS (28 checks), with setup met by 10.6 ps at SS and hold by 0.5 ps at SS (0.9 ps at FF). The project's own checks pass on its final layout: keep-out, layers, utilization, SLVT share, hold-buffer share with no hold buffer on an SRAM input, clock skew (53.4 ps) and insertion (305.8 ps) at SS, floorplan and scan, the four-state run, the scan shift simulation, the hot spot (hottest tile 5.5 um from the sensor keep-out) and the hand-off views. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.1. `signoff/pending` is empty. The hold margin is thin, and its cause is known (see the open items below).
+The design is **signed off** by the sign-off command, with two items of the project's own checks open. Run route-14 (`runs/route-14.rst`) lays out the RTL with five accumulator slots and the ring node's fix for a request held across a core reset. `signoff run signoff/ec_engine.toml --record` on it gave SIGNOFF PASS (28 checks), with setup met by 6.8 ps at SS and hold by 1.2 ps at FF. The project's own checks pass except for two items, both listed in `signoff/pending`: the layout check finds cells and macros at 60.04% of the core, over the flow's placement density of 0.60 that it holds the final layout to, and the views check finds the Liberty models' clock-to-output of `ring_out_valid` 6.1 to 6.2 ps over sign-off's, against its 5 ps tolerance. Neither is a limit of the specification. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.2.
 
 ## Targets and results
 
-Each figure names its run. Run route-13 is `make signoff THREADS=14` from a clean checkout at commit 71c3a12, with an empty build folder (`runs/route-13.rst`). Run bench-2 measured the rate at every k (`runs/bench-2.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run route-14 is `make build/flow/6_final.gds THREADS=12` from a clean checkout at commit ba7cc2a with an empty build folder, the ECO timing round again at commit 978c28a, and `make signoff THREADS=14` at commit 978c28a in that checkout (`runs/route-14.rst`). Run bench-4 measured the rate in steady state (`runs/bench-4.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| bench, every run | pass | 16 of 16 items, 12 runs on the RTL (`make bench` in CI adds every run from all ones and 32 random start states) | route-13 | 71c3a12 |
-| gate-level runs | pass on both netlists | 24 of 24, from three random seeds and all ones | route-13 | 71c3a12 |
-| stripe cycles, k = 8, m = 4 | at most 1,100 | 1005.3 | route-13 | 71c3a12 |
-| rate at k = 4 to 7 and mixed k | 1,100 x k / 8 a stripe | met (k = 4: 535 of 550, k = 7: 892.0 of 962.5) | bench-2 | 29a7753 |
-| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-13 | 71c3a12 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-13 | 71c3a12 |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 | route-13 | 71c3a12 |
-| cells | about 50,000 | 80,126 synthesized, 87,891 routed, `ACC_SLOTS` = 4 | route-13 | 71c3a12 |
-| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um, synthesized area 53.5% of it | route-13 | 71c3a12 |
-| setup at SS, 941 ps | met | +10.6 ps (SRAM paths: estimate) | route-13 | 71c3a12 |
-| hold at FF (and every corner) | met | +0.9 ps at FF, +0.5 ps at SS, on `scan_in[6]` into chain 6 | route-13 | 71c3a12 |
-| slew | Liberty limits, 0.32 ns | met, 0 pins over, worst 0.3162 ns at FF | route-13 | 71c3a12 |
-| clock-pin slew at TT | at most 60 ps | met, worst 55.1 ps on 9,326 pins | route-13 | 71c3a12 |
-| hold buffers | under 8% of cell area, none on an SRAM input | 3.86%, none on an SRAM input | route-13 | 71c3a12 |
-| SLVT share | at most 28% of cells | 3.70% | route-13 | 71c3a12 |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,290 to 1,291 core flops, 294 ring flops; shift simulation passes | route-13 | 71c3a12 |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-13 | 71c3a12 |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-13 | 71c3a12 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-13 | 71c3a12 |
-| static IR drop | at most 2.5% per rail | 0.28% (VDD), 0.26% (VSS) at 76.9 mW (estimate) | route-13 | 71c3a12 |
-| power at the workload, TT | none set | 76.9 mW (estimate) | route-13 | 71c3a12 |
-| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 53.4 ps, 305.8 ps | route-13 | 71c3a12 |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | 5.5 um: hottest tile 3,703 mW/mm2 in `host_rx` and ingest logic; the second, 22.8 um away, is at 97% of it | route-13 | 71c3a12 |
-| hand-off views (own check) | every view written and checked | 64 of 64 items | route-13 | 71c3a12 |
+| bench, every run | pass | 16 of 16 items, 12 runs on the RTL (`make bench` in CI adds every run from all ones and 32 random start states) | route-14 | 978c28a |
+| gate-level runs | pass on both netlists | 24 of 24, from three random seeds and all ones | route-14 | 978c28a |
+| stripe cycles, k = 8, m = 4, steady state | at most 1,100 | 1024.0 (the host port's own pace) | route-14 | 978c28a |
+| rate at k = 4 to 7, alternating and mixed k, steady state | 1,100 x k / 8 a stripe | met in every case (k = 4: 516.5 of 550; k = 4 and 7 alternating: 709.2 of 756.25; k = 4 and 5 alternating: 600.5 of 618.75) | bench-4 | b7276ea |
+| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-14 | 978c28a |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-14 | 978c28a |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | route-14 | 978c28a |
+| cells | about 50,000 | 84,627 synthesized, 95,097 routed, `ACC_SLOTS` = 5 | route-14 | 978c28a |
+| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um, frozen with 53.5% at four slots; the synthesized netlist now fills 55.1% of it | route-14 | 978c28a |
+| setup at SS, 941 ps | met | +6.8 ps (SRAM paths: estimate) | route-14 | 978c28a |
+| hold at FF (and every corner) | met | +1.2 ps at FF, +21.1 ps at SS, on a scan hop between accumulator entries | route-14 | 978c28a |
+| slew | Liberty limits, 0.32 ns | met, 0 pins over, worst 0.302 ns at SS | route-14 | 978c28a |
+| clock-pin slew at TT | at most 60 ps | met, worst 53.3 ps on 9,895 pins | route-14 | 978c28a |
+| hold buffers | under 8% of cell area, none on an SRAM input | 4.72%, none on an SRAM input | route-14 | 978c28a |
+| SLVT share | at most 28% of cells | 3.42% | route-14 | 978c28a |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,371 to 1,372 core flops, 295 ring flops; shift simulation passes | route-14 | 978c28a |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-14 | 978c28a |
+| keep-out | no cells, no M1 to M4 wiring | clear | route-14 | 978c28a |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-14 | 978c28a |
+| static IR drop | at most 2.5% per rail | 0.28% (VDD), 0.28% (VSS) at 79.9 mW (estimate) | route-14 | 978c28a |
+| power at the workload, TT | none set | 79.9 mW (estimate) | route-14 | 978c28a |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 51.5 ps, 324.9 ps | route-14 | 978c28a |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | 5.5 um: hottest tile 3,991 mW/mm2, mostly ingest logic; the second, 22.8 um away, is at 96% of it | route-14 | 978c28a |
+| hand-off views (own check) | every view written and checked | 61 of 64 items; the 3 misses are the `ring_out_valid` clock-to-output, 6.1 to 6.2 ps over sign-off's against 5 ps | route-14 | 978c28a |
+| utilization of the final layout (own check) | at most the placement density, 0.60 | 60.04%, missed | route-14 | 978c28a |
 
-No item is open in `signoff/pending`. The weaknesses that route-13 leaves are listed below.
+`signoff/pending` lists the two own-check misses. The weaknesses that route-14 leaves are listed below.
 
 ## What is closed and what is open
 
 Closed: the port and register specification (`doc/interface.rst`), the plan with the RTL freeze, outline, grid and budgets (`doc/plan.rst`), the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its directed cases, the full-size RTL, the bench with coverage, mutants and random start states in CI, constraints for the three modes and for the flow, the flow from synthesis through scan, placement, clock tree, routing, the ECO stage, fill and GDS, and the hand-off views (LEF, Liberty for SS, FF and TT, netlist, DEF, SPEF, SDC for each mode) with their check. CI runs the model checks, the sign-off's function checks, the bench, the flow through placement, `signoff run --early` and the floorplan and scan check.
 
-Open, with no limit missed:
+Open:
 
-- Hold at sign-off is +0.5 ps at SS and +0.9 ps at FF, on the input path from `scan_in[6]` to the first flop of chain 6. The cause is in the ECO stage: both ECO rounds read the constraints before the extracted parasitics, so their port budgets count from another reference register than sign-off's (4.4 ps later at FF on route-13), and the timing round saw that path at +5.4 ps and left it. The fix, reading the constraints again after the parasitics as the final stage does, is not made yet (`runs/route-13.rst`).
-- The other margins are small too (setup +10.6 ps, clock-pin slew 4.9 ps under its limit, skew 6.6 ps under the plan's budget), and the hot spot's second tile, 22.8 um from the keep-out, is at 97% of the first, so a small change can move the hot spot out of the 20 um.
+- The final layout fills 60.04% of the core, over the 0.60 to which the layout check holds it. The fifth accumulator slot adds 1.6 points, and the hold buffers on scan hops between accumulator entries about 0.5 more (8,027 hold buffers against route-13's 6,067). The chains are stitched by placement, so the same row bit of neighbouring entries, whose gated clocks arrive up to 50 ps apart, follow one another. Stitching that keeps each entry's rows together has not been tried.
+- The Liberty models' clock-to-output of `ring_out_valid`, with sign-off's late derate, lies 6.1 to 6.2 ps above sign-off's at SS, FF and TT, over the views check's 5 ps (route-13: 4.6 to 4.7 ps). The cause is not traced, and the early side is not compared.
+- Margins are small: hold +1.2 ps at FF on a scan hop inside the accumulator file, setup +6.8 ps, clock-pin slew 6.7 ps under its limit, skew 8.5 ps under the plan's budget, and the hot spot's second tile, 22.8 um from the keep-out, at 96% of the first.
 - The held write-data copies have no clock gate of their own, so each copy's 512 enable muxes and clock pins cost power while idle.
-- The part of a split clock leaf that keeps its driver can come out of its reroute slower (route-12: 56.1 to 58.3 ps at TT), since the tree's leaf clusters reach 60 um and a split relieves only one side.
-- The timing round's report counts the nets it reroutes as 0 when its repair changes cells; the router's incremental global route opens those nets itself, and the count was not corrected.
-- A clean-checkout build with sign-off takes about three hours on this machine (route-13: 3 hours 7 minutes).
+- The timing round's report counts the nets it reroutes as 0, although its repair changes cells and it moves a leaf driver; the router's incremental global route opens those nets itself, and the count was not corrected.
+- The ingest's next-bank hint (mutant survivor 96) changes only the order of reads, and no rate case sees it.
+- A clean-checkout build with sign-off takes about three hours on this machine.
 
-Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists them all.
+Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists the layout runs.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 71c3a12, built by run route-13 (one `make signoff THREADS=14` from a clean checkout with an empty build folder; record in `runs/route-13.rst`, release notes in `doc/release.rst`, figures in `doc/integration.rst`). `signoff run signoff/ec_engine.toml --release` then ran on that build in the same checkout:
+Release 1.2 is the design of commit 978c28a, built by run route-14 (record in `runs/route-14.rst`, release notes in `doc/release.rst`, figures in `doc/integration.rst`). The commits after it change documents, run records and `signoff/pending` only. `signoff run signoff/ec_engine.toml --release` ran on that build in the same checkout, at commit 64fd3fb:
 
 ```
 SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Release 1.0 (commit a135ab6, run release-1, `runs/release-1.rst`) was not signed off: its release run gave SIGNOFF FAIL with hold at FF -3.1 ps, one pin at 0.3222 ns against the 0.32 ns slew limit and one clock pin at 61.1 ps against 60 ps at TT, and it missed the plan's clock budgets (skew 154.2 ps, insertion 398.5 ps) and the hot-spot target (93.7 um). Release 1.1 meets all of them, with the pins, supply straps, outline and keep-out of release 1.0.
+Release 1.2 answers RESET to a request for the ring node that waits behind other flits while a short core reset comes and goes, where release 1.1 executed it after the reset and answered OK, and it has five accumulator slots, so that every sequence of stripes with k from 4 to 8 meets the rate in steady state (release 1.1 missed it by up to 6 cycles a stripe when k = 4 alternated with k = 6 or 7). Release 1.1 (commit 71c3a12, run route-13) was signed off with every own check passing. Release 1.0 (commit a135ab6, run release-1) was not signed off. The pins, supply straps, outline and keep-out are those of release 1.0.
 
 ## Tools
 
