@@ -144,7 +144,7 @@ Route-13 gave +4.6 to +4.7 ps here and release-1 +1.7 to +1.9 ps. The ``clk`` ou
 Utilization
 -----------
 
-The layout check holds the final cells and macros to the flow's placement density of 0.60 of the core. Route-14 fills 60.04% (cells 12,397.6 um2, macros 11,235.8 um2), so that item fails and stands in ``signoff/pending``. The fifth slot adds 1.6 points to the synthesized fill, and the extra hold buffers on the scan hops (8,027, 585 um2, against route-13's 6,067) about 0.5 more. No requirement sets this bound, and the detailed routes finished without violations. Stitching the chains so that they do not hop between accumulator entries would remove most of those hold buffers, and has not been tried.
+The layout check holds the final cells and macros to the flow's placement density of 0.60 of the core. Route-14 fills 60.04% (cells 12,397.6 um2, macros 11,235.8 um2), so that item fails and stands in ``signoff/pending``. The fifth slot adds 1.6 points to the synthesized fill, and the extra hold buffers on the scan hops (8,027, 585 um2, against route-13's 6,067) about 0.4 more. No requirement sets this bound, and the detailed routes finished without violations. Stitching the chains so that they do not hop between accumulator entries could remove many of those hold buffers, and has not been tried.
 
 What it shows, and what is left
 -------------------------------
@@ -153,5 +153,5 @@ What it shows, and what is left
 - The ECO rounds now judge port paths as sign-off does. The worst hold path at FF is a scan hop inside the accumulator file, at +1.2 ps.
 - Moving a split leaf's driver to its loads fixes the clock-pin slew that a split can leave, but the timing round times the moved driver's nets on their old extraction, and sign-off's hold at FF fell from +4.4 to +1.2 ps with it.
 - Two own-check items fail and stand in ``signoff/pending``: the final fill of 60.04% against 0.60, and the views' ``ring_out_valid`` clock-to-output at +6.1 to +6.2 ps against 5 ps.
-- The scan hops between accumulator entries draw most of the hold buffers. Stitching each entry's rows together would remove most of them and lower the fill, and has not been tried.
+- The scan hops between accumulator entries draw most of the hold buffers. Stitching each entry's rows together could remove many of them and lower the fill, and has not been tried.
 - Setup +6.8 ps, clock-pin slew 6.7 ps under its limit, skew 8.5 ps under the plan's budget, and the hot spot's second tile at 96% of the first.

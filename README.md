@@ -46,7 +46,7 @@ Closed: the port and register specification (`doc/interface.rst`), the plan with
 
 Open:
 
-- The final layout fills 60.04% of the core, over the 0.60 to which the layout check holds it. The fifth accumulator slot adds 1.6 points, and the hold buffers on scan hops between accumulator entries about 0.5 more (8,027 hold buffers against route-13's 6,067). The chains are stitched by placement, so the same row bit of neighbouring entries, whose gated clocks arrive up to 50 ps apart, follow one another. Stitching that keeps each entry's rows together has not been tried.
+- The final layout fills 60.04% of the core, over the 0.60 to which the layout check holds it. The fifth accumulator slot adds 1.6 points, and the hold buffers on scan hops between accumulator entries about 0.4 more (8,027 hold buffers against route-13's 6,067). The chains are stitched by placement, so the same row bit of neighbouring entries, whose gated clocks arrive up to 50 ps apart, follow one another. Stitching that keeps each entry's rows together has not been tried.
 - The Liberty models' clock-to-output of `ring_out_valid`, with sign-off's late derate, lies 6.1 to 6.2 ps above sign-off's at SS, FF and TT, over the views check's 5 ps (route-13: 4.6 to 4.7 ps). The cause is not traced, and the early side is not compared.
 - Margins are small: hold +1.2 ps at FF on a scan hop inside the accumulator file, setup +6.8 ps, clock-pin slew 6.7 ps under its limit, skew 8.5 ps under the plan's budget, and the hot spot's second tile, 22.8 um from the keep-out, at 96% of the first.
 - The held write-data copies have no clock gate of their own, so each copy's 512 enable muxes and clock pins cost power while idle.
