@@ -52,7 +52,7 @@ proc balance_buffers_above {pin depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq "clkbuf_port"} break
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in {clkbuf_port ring_clkbuf_port}} break
     lappend buffers $inst
     set net [[$inst findITerm A] getNet]
   }

@@ -43,16 +43,22 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 
-# CLOCK PORT BUFFER
-# The port's BUFx2 driving cell is slow into the wire to the tree's root. A
-# BUFx16f at the pin takes over that wire, which brought every register's
-# clock about 26 ps earlier at SS.
+# CLOCK PORT BUFFERS
+# The ports' BUFx2 driving cell is slow into the wire to a tree's root. A
+# BUFx16f at each clock pin takes over that wire, which brought every clk
+# register's clock about 26 ps earlier at SS. On ring_clk, left unbuffered in
+# route-14, the driving cell took 35.6 ps up to the pin at SS against 10.5 on
+# clk, and the Liberty models, which keep the driving cell's edge at the pin
+# but not its delay, gave ring_out_valid a clock-to-output 6.1 ps over
+# sign-off's.
 set core [$block getCoreArea]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets clk] -location [list $x $y] \
-  -buffer_name clkbuf_port -net_name clknet_port
+foreach {port buffer_name net_name} {clk clkbuf_port clknet_port ring_clk ring_clkbuf_port ring_clknet_port} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets $port] -location [list $x $y] \
+    -buffer_name $buffer_name -net_name $net_name
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -102,9 +102,14 @@ foreach inst $locked {
 check_placement -verbose
 
 # REROUTED NETS
+# A net whose pins changed is routed again. In run route-14 none of them
+# still had a wire at this point (a count of wires removed here read 0),
+# so the count is of changed nets, with the wires removed here beside it.
 set opened 0
+set rerouted {}
 dict for {name pins} [net_signatures] {
   if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} continue
+  lappend rerouted $name
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -114,6 +119,7 @@ dict for {name pins} [net_signatures] {
 foreach name $moved_drivers {
   set inst [$block findInst $name]
   foreach pin {A Y} {
+    lappend rerouted [[[$inst findITerm $pin] getNet] getName]
     set wire [[[$inst findITerm $pin] getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -137,7 +143,8 @@ puts $report [format "clock balanced   %d buffers resized" [llength $balance_ste
 puts $report [format "clock pins at TT %d over 54 ps on the routed first-round layout" $clock_tt_over]
 puts $report [format "leaf drivers     %d moved to the centre of their loads" [llength $moved_drivers]]
 puts $report [format "cells added      %d" $added]
-puts $report [format "nets rerouted    %d" $opened]
+puts $report [format "nets rerouted    %d, %d of them with wires removed here" \
+  [llength [lsort -unique $rerouted]] $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
 close $report
 

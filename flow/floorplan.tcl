@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The outline was fixed at RTL freeze, where standard cells and macros of the
 # synthesized netlist filled 53% of a core 1.5 times as wide as it is high
 # (243.000 um by 162.000 um, 600 rows). It is locked since, so a later
-# netlist is placed in it. The scan swap adds 1.7 points of the core and
+# netlist is placed in it. The scan swap adds 1.8 points of the core and
 # placement repair about 2 more, so the netlist may fill at most the
 # placement density less 4 points.
 set cell_area 0.0

@@ -93,7 +93,7 @@ foreach inst [$scan_block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scan_dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scan_dbu}]
-  dict lappend scan_flops $root [list $inst $x $y]
+  dict lappend scan_flops $root [list $inst $x $y $net_name]
 }
 
 # ORDER
@@ -148,6 +148,52 @@ proc scan_region_order {flops} {
   return [concat [scan_snake $west 1 last] [scan_snake $east 0 first]]
 }
 
+# CLOCK GROUPS
+# Inside a chain, the flops on each clock net (the free clock, or the output
+# of one clock gate) are walked as a serpentine of their own, and the walks
+# are joined nearest end to start, beginning with the walk that starts
+# furthest north. The tree gives each gated branch its own arrival, up to
+# 50 ps apart at FF, so a shift hop from one branch to another needs hold
+# buffers where a hop inside one branch mostly does not. On the placed
+# route-14 layout, walked without groups, 3,795 of the 9,887 hops crossed
+# branches and carried 5,696 of the 7,050 hold buffers on scan paths, most of
+# them between the interleaved rows of the accumulator entries; grouped, 99
+# hops cross, for about 14 mm more of scan wire.
+proc scan_grouped_order {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set walks {}
+  foreach net [lsort [dict keys $groups]] {
+    lappend walks [scan_region_order [dict get $groups $net]]
+  }
+  set first 0
+  for {set index 1} {$index < [llength $walks]} {incr index} {
+    if {[lindex $walks $index 0 2] > [lindex $walks $first 0 2]} {
+      set first $index
+    }
+  }
+  set order [lindex $walks $first]
+  set walks [lreplace $walks $first $first]
+  while {[llength $walks] > 0} {
+    lassign [lrange [lindex $order end] 1 2] end_x end_y
+    set nearest 0
+    set best 1e30
+    for {set index 0} {$index < [llength $walks]} {incr index} {
+      lassign [lrange [lindex $walks $index 0] 1 2] x y
+      set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    lappend order {*}[lindex $walks $nearest]
+    set walks [lreplace $walks $nearest $nearest]
+  }
+  return $order
+}
+
 # Core flops are cut into vertical strips of equal count, one a chain.
 set scan_chains {}
 set core_flops [lsort -real -index 1 [dict get $scan_flops clk]]
@@ -155,10 +201,10 @@ set core_count [llength $core_flops]
 set start 0
 for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   set end [expr {($chain + 1) * $core_count / $scan_core_chains}]
-  lappend scan_chains [scan_region_order [lrange $core_flops $start [expr {$end - 1}]]]
+  lappend scan_chains [scan_grouped_order [lrange $core_flops $start [expr {$end - 1}]]]
   set start $end
 }
-lappend scan_chains [scan_region_order [dict get $scan_flops ring_clk]]
+lappend scan_chains [scan_grouped_order [dict get $scan_flops ring_clk]]
 foreach chain_flops $scan_chains {
   if {[llength $chain_flops] == 0} {
     error "scan stitch: a chain has no flops"
@@ -196,6 +242,14 @@ foreach chain_flops $scan_chains {
   lappend ordered $chain_flops
 }
 set scan_chains $ordered
+set scan_crossings 0
+foreach chain_flops $scan_chains {
+  for {set index 1} {$index < [llength $chain_flops]} {incr index} {
+    if {[lindex $chain_flops $index 3] ne [lindex $chain_flops [expr {$index - 1}] 3]} {
+      incr scan_crossings
+    }
+  }
+}
 if {$scan_first_stages == 0} {
   error "scan stitch: no synchronizer first stage found, so the end check cannot run"
 }
@@ -368,4 +422,4 @@ for {set chain 0} {$chain < [llength $scan_chains]} {incr chain} {
 }
 close $report
 
-puts "scan stitch: [llength $scan_chains] chains of [join $lengths {, }] flops, $scan_unchained unchained, $scan_first_stages synchronizer first stages ($scan_moved moved off a chain end), $scan_removed tie cells and buffers removed"
+puts "scan stitch: [llength $scan_chains] chains of [join $lengths {, }] flops, $scan_unchained unchained, $scan_crossings hops between clock nets, $scan_first_stages synchronizer first stages ($scan_moved moved off a chain end), $scan_removed tie cells and buffers removed"
