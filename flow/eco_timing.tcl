@@ -76,35 +76,49 @@ set balance_steps [clock_balance 55.0 50.0 16 340.0]
 read_sdc constraints/flow.sdc
 
 # REPAIR
-# The resizer builds a net's buffer tree from its global route, which this
-# session loads from the guides in the database. In run route-15 the route of
-# one data net (net7526, 22 loads at the west edge) reached one load, and
-# setup repair stopped on it (RSZ-0074), even with the net set dont_touch.
-# A setup repair that stops so runs again without buffering, which leaves it
-# sizing and threshold swaps; in route-14 the round's setup repair inserted
-# no buffer. The round's report says when this happened.
-set route_tree_stops {}
-proc eco_repair_setup {args} {
-  utl::teeStringBegin
-  set failed [catch {repair_timing -setup {*}$args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    return
+# The resizer builds a net's tree from its global route, which this session
+# loads from the guides in the database. In run route-15 the route of one
+# data net (net7526, 22 loads at the west edge) reached one load, and setup
+# repair stopped on it (RSZ-0074), also with the net set dont_touch and also
+# without buffering. A net that stops a repair so is kept from the resizer
+# with every cell on it (dont_touch), and the repair runs again, at most ten
+# times a repair. They are freed after the repairs, and the round's report
+# lists the nets.
+set route_tree_nets {}
+proc eco_repair {args} {
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
+        $output -> net_name]} {
+      error $message
+    }
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] != 1 || $net_name in $::route_tree_nets} {
+      error "RSZ-0074 on net $net_name, which cannot be kept from the resizer: $message"
+    }
+    set_dont_touch $net
+    set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+    lappend ::route_tree_nets $net_name
+    puts "route tree: $net_name and its cells kept from the resizer after RSZ-0074, repair run again"
   }
-  if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
-      $output -> net_name]} {
-    error $message
-  }
-  lappend ::route_tree_stops $net_name
-  puts "route tree: setup repair stopped on $net_name (RSZ-0074), run again without buffering"
-  repair_timing -setup {*}$args -skip_buffering
+  error "repairs stopped by RSZ-0074 ten times: $::route_tree_nets"
 }
 set_dont_use *_ASAP7_75t_SL
-eco_repair_setup -setup_margin 5 -max_iterations 300 -verbose
+eco_repair repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
-eco_repair_setup -setup_margin 5 -max_iterations 300 -verbose
-repair_hold 5
+eco_repair repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
+eco_repair repair_hold 5
+foreach net_name $route_tree_nets {
+  set net [get_nets $net_name]
+  unset_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+  unset_dont_touch $net
+}
 
 # LEGALIZATION
 # Only new and resized cells move.
@@ -169,8 +183,8 @@ puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d, %d of them with wires removed here" \
   [llength [lsort -unique $rerouted]] $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
-puts $report [format "route trees      %d setup repairs run again without buffering after RSZ-0074%s" \
-  [llength $route_tree_stops] [expr {[llength $route_tree_stops] ? " (on [join $route_tree_stops {, }])" : ""}]]
+puts $report [format "route trees      %d nets kept from the resizer with their cells after RSZ-0074%s" \
+  [llength $route_tree_nets] [expr {[llength $route_tree_nets] ? " ([join $route_tree_nets {, }])" : ""}]]
 close $report
 
 write_db $flow_dir/5_4_eco_timing_place.odb
