@@ -77,13 +77,14 @@ read_sdc constraints/flow.sdc
 
 # REPAIR
 # The resizer builds a net's tree from its global route, which this session
-# loads from the guides in the database. In run route-15 the route of one
-# data net (net7526, 22 loads at the west edge) reached one load, and setup
-# repair stopped on it (RSZ-0074), also with the net set dont_touch and also
-# without buffering. A net that stops a repair so is kept from the resizer
-# with every cell on it (dont_touch), and the repair runs again, at most ten
-# times a repair. They are freed after the repairs, and the round's report
-# lists the nets.
+# loads from the guides in the database. In run route-15 the loaded route of
+# one data net (net7526, 22 loads at the west edge) reached one load, and
+# setup repair stopped on it (RSZ-0074), also with the net and its cells set
+# dont_touch and also without buffering. A net that stops a repair so gets a
+# new global route: one of its loads is disconnected and connected again,
+# which marks the net for the incremental global route to route anew, and
+# the repair runs again, at most ten times a repair. The net keeps its pins,
+# so its detailed wires stay. The round's report lists the nets.
 set route_tree_nets {}
 proc eco_repair {args} {
   for {set attempt 0} {$attempt < 10} {incr attempt} {
@@ -97,14 +98,24 @@ proc eco_repair {args} {
         $output -> net_name]} {
       error $message
     }
-    set net [get_nets -quiet $net_name]
-    if {[llength $net] != 1 || $net_name in $::route_tree_nets} {
-      error "RSZ-0074 on net $net_name, which cannot be kept from the resizer: $message"
+    set net [sta::sta_to_db_net [get_nets -quiet $net_name]]
+    if {$net eq "NULL" || $net_name in $::route_tree_nets} {
+      error "RSZ-0074 on net $net_name, whose global route cannot be renewed: $message"
     }
-    set_dont_touch $net
-    set_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
+    set load NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+        break
+      }
+    }
+    if {$load eq "NULL"} {
+      error "RSZ-0074 on net $net_name, which has no load to reconnect: $message"
+    }
+    $load disconnect
+    $load connect $net
     lappend ::route_tree_nets $net_name
-    puts "route tree: $net_name and its cells kept from the resizer after RSZ-0074, repair run again"
+    puts "route tree: $net_name routed anew after RSZ-0074, repair run again"
   }
   error "repairs stopped by RSZ-0074 ten times: $::route_tree_nets"
 }
@@ -114,11 +125,6 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
 eco_repair repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
 eco_repair repair_hold 5
-foreach net_name $route_tree_nets {
-  set net [get_nets $net_name]
-  unset_dont_touch [get_cells -of_objects [get_pins -of_objects $net]]
-  unset_dont_touch $net
-}
 
 # LEGALIZATION
 # Only new and resized cells move.
@@ -183,7 +189,7 @@ puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d, %d of them with wires removed here" \
   [llength [lsort -unique $rerouted]] $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
-puts $report [format "route trees      %d nets kept from the resizer with their cells after RSZ-0074%s" \
+puts $report [format "route trees      %d nets routed anew after RSZ-0074%s" \
   [llength $route_tree_nets] [expr {[llength $route_tree_nets] ? " ([join $route_tree_nets {, }])" : ""}]]
 close $report
 
