@@ -77,47 +77,30 @@ read_sdc constraints/flow.sdc
 
 # REPAIR
 # The resizer builds a net's tree from its global route, which this session
-# loads from the guides in the database. In run route-15 the loaded route of
-# one data net (net7526, 22 loads at the west edge) reached one load, and
-# setup repair stopped on it (RSZ-0074), also with the net and its cells set
-# dont_touch and also without buffering. A net that stops a repair so gets a
-# new global route: one of its loads is disconnected and connected again,
-# which marks the net for the incremental global route to route anew, and
-# the repair runs again, at most ten times a repair. The net keeps its pins,
-# so its detailed wires stay. The round's report lists the nets.
-set route_tree_nets {}
+# loads from the guides in the database. In run route-15 setup repair stopped
+# on one data net (net7526, 22 loads at the west edge), whose route tree
+# reached one load (RSZ-0074). It stopped so with the net and its cells set
+# dont_touch, without buffering, and with the net routed anew. A repair that
+# stops so runs again with the resizer's estimates of the nets that it
+# changes taken from placement (Steiner trees), as in the first round, and
+# the rest of the round keeps that source. Nets that it does not change keep
+# their extracted parasitics. The round's report says when this happened.
+set route_tree_stops {}
 proc eco_repair {args} {
-  for {set attempt 0} {$attempt < 10} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {uplevel #0 $args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
-        $output -> net_name]} {
-      error $message
-    }
-    set net [sta::sta_to_db_net [get_nets -quiet $net_name]]
-    if {$net eq "NULL" || $net_name in $::route_tree_nets} {
-      error "RSZ-0074 on net $net_name, whose global route cannot be renewed: $message"
-    }
-    set load NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set load $iterm
-        break
-      }
-    }
-    if {$load eq "NULL"} {
-      error "RSZ-0074 on net $net_name, which has no load to reconnect: $message"
-    }
-    $load disconnect
-    $load connect $net
-    lappend ::route_tree_nets $net_name
-    puts "route tree: $net_name routed anew after RSZ-0074, repair run again"
+  utl::teeStringBegin
+  set failed [catch {uplevel #0 $args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  error "repairs stopped by RSZ-0074 ten times: $::route_tree_nets"
+  if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} \
+      $output -> net_name]} {
+    error $message
+  }
+  lappend ::route_tree_stops $net_name
+  puts "route tree: repair stopped on $net_name (RSZ-0074), run again on placement estimates"
+  est::set_parasitics_src placement
+  uplevel #0 $args
 }
 set_dont_use *_ASAP7_75t_SL
 eco_repair repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
@@ -189,8 +172,8 @@ puts $report [format "cells added      %d" $added]
 puts $report [format "nets rerouted    %d, %d of them with wires removed here" \
   [llength [lsort -unique $rerouted]] $opened]
 puts $report [format "joints on pins   %d nets opened" $joint_nets]
-puts $report [format "route trees      %d nets routed anew after RSZ-0074%s" \
-  [llength $route_tree_nets] [expr {[llength $route_tree_nets] ? " ([join $route_tree_nets {, }])" : ""}]]
+puts $report [format "route trees      %d repairs run again on placement estimates after RSZ-0074%s" \
+  [llength $route_tree_stops] [expr {[llength $route_tree_stops] ? " (on [join $route_tree_stops {, }])" : ""}]]
 close $report
 
 write_db $flow_dir/5_4_eco_timing_place.odb
