@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
 
-read_db $flow_dir/5_3_eco.odb
+# ECO_INPUT names the routed and extracted database that the round edits
+# (5_3_eco for the first pass, 5_4_eco_timing for the second), ECO_OUTPUT the
+# stage that it writes, and ECO_REPORT its reports.
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_eco"}]
+set output_stage [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco_timing"}]
+set tag [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "eco_timing"}]
+read_db $flow_dir/$input_stage.odb
 source [file join [file dirname [info script]] routed_session.tcl]
 
 # EXTRACTED PARASITICS
@@ -10,13 +16,13 @@ source [file join [file dirname [info script]] routed_session.tcl]
 # nets once they were routed, so this round repairs timing on the routed ECO
 # layout with every net extracted. It changes no clock net's pins other than
 # by sizing clock buffers in place (below).
-read_spef -corner SS $flow_dir/5_3_eco.spef
-read_spef -corner FF $flow_dir/5_3_eco.spef
+read_spef -corner SS $flow_dir/$input_stage.spef
+read_spef -corner FF $flow_dir/$input_stage.spef
 
 # Read again so that the port budgets take their reference register on the
 # extracted clock nets, as sign-off does.
 read_sdc constraints/flow.sdc
-report_stage eco_timing_start
+report_stage ${tag}_start
 
 set block [ord::get_db_block]
 set signatures_before [net_signatures]
@@ -27,7 +33,7 @@ global_route -start_incremental
 # CLOCK-PIN SLEW AT TT
 # This round changes no clock net's pins, so the first round's splits stand,
 # and the count goes to the round's report.
-set clock_tt_over [llength [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.txt 54.0]]
+set clock_tt_over [llength [clock_pins_over_tt $flow_dir/${input_stage}_clock_slew_tt.txt 54.0]]
 
 # LEAF DRIVERS
 # A split in the first round leaves the leaf's driver where it was, and the
@@ -38,7 +44,7 @@ set clock_tt_over [llength [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.t
 # loads, and its two nets are routed again. The timing below still reads
 # their extraction from before the move.
 set moved_drivers {}
-foreach row [clock_pins_over_tt $flow_dir/5_3_eco_clock_slew_tt.txt 57.0] {
+foreach row [clock_pins_over_tt $flow_dir/${input_stage}_clock_slew_tt.txt 57.0] {
   set driver_name [lindex $row 2]
   if {$driver_name in $moved_drivers} continue
   set driver [$block findInst $driver_name]
@@ -160,11 +166,11 @@ foreach net_name [lsort -unique [lmap joint [pin_joints] {lindex $joint 0}]] {
 }
 
 set added [expr {[dict size [inst_masters]] - [dict size $masters_before]}]
-global_route -end_incremental -congestion_report_file $report_dir/eco_timing_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
 global_connect
-report_stage eco_timing
+report_stage $tag
 
-set report [open $report_dir/eco_timing.txt a]
+set report [open $report_dir/$tag.txt a]
 puts $report [format "clock balanced   %d buffers resized" [llength $balance_steps]]
 puts $report [format "clock pins at TT %d over 54 ps on the routed first-round layout" $clock_tt_over]
 puts $report [format "leaf drivers     %d moved to the centre of their loads" [llength $moved_drivers]]
@@ -176,4 +182,4 @@ puts $report [format "route trees      %d repairs run again on placement estimat
   [llength $route_tree_stops] [expr {[llength $route_tree_stops] ? " (on [join $route_tree_stops {, }])" : ""}]]
 close $report
 
-write_db $flow_dir/5_4_eco_timing_place.odb
+write_db $flow_dir/${output_stage}_place.odb

@@ -4,13 +4,14 @@
 
 PYTHON_EXE ?= python3
 
-.PHONY: cts grt route eco eco-timing final gds
+.PHONY: cts grt route eco eco-timing eco-timing2 final gds
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 eco-timing: $(FLOW_DIR)/5_4_eco_timing.odb
+eco-timing2: $(FLOW_DIR)/5_5_eco_timing2.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -52,11 +53,27 @@ $(FLOW_DIR)/5_4_eco_timing.odb: $(FLOW_DIR)/5_4_eco_timing_place.odb \
   $(call stamp,flow/eco_route.tcl flow/eco_common.tcl flow/setup.tcl)
 	export ECO_STAGE=5_4_eco_timing ECO_REPORT=eco_timing; $(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_4_eco_timing_route.log || { rm -f $@; exit 1; }
 
-# ECO=1 (the default) finishes the layout after both ECO rounds, ECO=0 the
+# The timing round runs a second time on its own routed and extracted
+# layout. A leaf driver that the first pass moves is timed there on the
+# extraction from before the move: in run route-15 two such moves left the
+# accumulator's entry 0 about 10 ps later once routed (clk at SS up to
+# 339.0 ps, spread 65.8 ps), with setup at -12.1 ps and hold at -4.4 ps.
+$(FLOW_DIR)/5_5_eco_timing2_place.odb: $(FLOW_DIR)/5_4_eco_timing.odb \
+  $(call stamp,flow/eco_extract.tcl flow/clock_slew_tt.tcl flow/eco_timing.tcl flow/eco_common.tcl flow/clock_balance.tcl flow/routed_session.tcl flow/setup.tcl $(wildcard constraints/*.sdc))
+	export ECO_STAGE=5_4_eco_timing; $(FLOW_RUN) flow/eco_extract.tcl -log $(FLOW_DIR)/logs/5_5_extract.log || { rm -f $@; exit 1; }
+	export ECO_STAGE=5_4_eco_timing; $(FLOW_RUN) flow/clock_slew_tt.tcl -log $(FLOW_DIR)/logs/5_5_clock_slew_tt.log || { rm -f $@; exit 1; }
+	export ECO_INPUT=5_4_eco_timing ECO_OUTPUT=5_5_eco_timing2 ECO_REPORT=eco_timing2; $(FLOW_RUN) flow/eco_timing.tcl -log $(FLOW_DIR)/logs/5_5_eco_timing2.log || { rm -f $@; exit 1; }
+	flow/sdc_matches.sh $(FLOW_DIR)/logs/5_5_eco_timing2.log || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/5_5_eco_timing2.odb: $(FLOW_DIR)/5_5_eco_timing2_place.odb \
+  $(call stamp,flow/eco_route.tcl flow/eco_common.tcl flow/setup.tcl)
+	export ECO_STAGE=5_5_eco_timing2 ECO_REPORT=eco_timing2; $(FLOW_RUN) flow/eco_route.tcl -log $(FLOW_DIR)/logs/5_5_eco_timing2_route.log || { rm -f $@; exit 1; }
+
+# ECO=1 (the default) finishes the layout after the ECO rounds, ECO=0 the
 # routed database as it is. Make compares dates only, so remove 6_final.odb
 # when switching.
 ECO ?= 1
-FINISH_INPUT = $(if $(filter 0,$(ECO)),5_2_route.odb,5_4_eco_timing.odb)
+FINISH_INPUT = $(if $(filter 0,$(ECO)),5_2_route.odb,5_5_eco_timing2.odb)
 export FINISH_INPUT
 
 # finish.tcl also writes 6_final.def, 6_final.v, 6_final_physical.v and 6_final.spef.
