@@ -3,7 +3,7 @@ ec_engine integration notes
 
 ``ec_engine`` is a flat hard macro on ASAP7 that checks host writes carrying T10 protection information and computes their Reed-Solomon parity. The controller holds four copies, one for each host port group. Each copy has its own ports, including its clock and reset pins, and each holds one node of the register ring. A ring master reaches a copy by the hop count of its requests, so the order of the copies on the ring sets their addresses. The ports and registers are given in the interface specification, and the structure behind them in the plan.
 
-Figures come from run route-14, the layout and sign-off run of release 1.2, unless another run is named. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
+Figures come from run route-15, the layout and sign-off run of release 1.3, unless another run is named. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
 
 Outline
 -------
@@ -13,7 +13,7 @@ The macro is a rectangle of 247.32 um by 166.32 um. This is the core of 243.0 um
 Pins
 ----
 
-Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins are spread over the part of the edge above the SRAM row, from 88.16 um to 162.16 um above the south edge, and north pins from 4.16 um to 243.16 um east of the west edge. Each pin is centred on a routing track of its layer. Each interface holds its buses in bit order with its single-bit control signals in the middle. The table gives the centres of the first and last pin of each interface along its edge, measured from the macro's south-west corner, as they are in the DEF of route-14.
+Signal pins sit on the west, east and north edges, with none on the south edge. West and east pins are spread over the part of the edge above the SRAM row, from 88.16 um to 162.16 um above the south edge, and north pins from 4.16 um to 243.16 um east of the west edge. Each pin is centred on a routing track of its layer. Each interface holds its buses in bit order with its single-bit control signals in the middle. The table gives the centres of the first and last pin of each interface along its edge, measured from the macro's south-west corner, as they are in the DEF of route-15.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ Pins are 0.2 um long and as wide as their layer's wires (0.024 um on M4 and M5, 
 Clocks
 ------
 
-``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other in every mode. In the ``shift`` and ``capture`` modes both run at 10 ns. Each clock pin drives a tree of its own inside the macro, and a BUFx16f at the ``clk`` pin drives the wire to the root of the tree.
+``clk`` runs at 941 ps and ``ring_clk`` at 5.0 ns, asynchronous to each other in every mode. In the ``shift`` and ``capture`` modes both run at 10 ns. Each clock pin drives a tree of its own inside the macro, and a BUFx16f at each clock pin drives the wire to the root of its tree.
 
 ``ring_clk`` must never run faster than ``clk``. With a faster ``ring_clk``, a request that the core takes just before a ring reset can still be in progress when the ring side has come back and raised its next request, which then receives the old answer with an OK status. ``ring_clk`` may stop while the ring is idle and ``rst_n`` is high.
 
@@ -123,20 +123,20 @@ The chip tree must treat each clock pin as a sink with the macro's insertion del
      - ``ring_clk``, mean at the registers
    * - SS
      - 271.3 ps
-     - 273.4 to 324.9 ps
-     - 116.7 ps
+     - 274.5 to 339.7 ps
+     - 110.6 ps
    * - TT
-     - 216.1 ps
-     - 213.5 to 262.5 ps
-     - 86.5 ps
+     - 216.2 ps
+     - 215.1 to 276.5 ps
+     - 86.9 ps
    * - FF
      - 188.6 ps
-     - 182.7 to 234.2 ps
-     - 71.0 ps
+     - 183.6 to 244.8 ps
+     - 74.8 ps
 
 The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival at the registers. Both are read with the constraints' 5% derates, one corner in a session (``make clock-arrivals``).
 
-The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (239.9 to 267.1 ps at SS), so that the model's flat 50 ps hold time can be met without a hold buffer on any SRAM input. The plan's own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew, and route-14 meets both (324.9 ps and 51.5 ps).
+The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (240.9 to 262.1 ps at SS), so that the model's flat 50 ps hold time can be met without a hold buffer on any SRAM input. The plan's own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew. Route-15 meets the first (339.7 ps) and misses the second (65.2 ps, see Known weaknesses).
 
 Port budgets
 ------------
@@ -199,7 +199,7 @@ What each reset does at every port and register group is given in the interface 
 Supplies
 --------
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9, and the chip grid must land on them. Each ``VSS`` strap has a ``VDD`` strap 0.4 um beyond it to the north or east (centres 2.0 um apart), and the pairs repeat every 10.8 um. The straps cover the core only. Positions are strap centres from the macro's south-west corner, as in the DEF of route-14.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of its top grid, horizontal on M8 and vertical on M9, and the chip grid must land on them. Each ``VSS`` strap has a ``VDD`` strap 0.4 um beyond it to the north or east (centres 2.0 um apart), and the pairs repeat every 10.8 um. The straps cover the core only. Positions are strap centres from the macro's south-west corner, as in the DEF of route-15.
 
 .. list-table::
    :header-rows: 1
@@ -229,12 +229,12 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of
      - 23 ``VSS``, 22 ``VDD``
      - y = 2.15 to 164.17
 
-The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-14's sign-off measured 1.97 mV (0.28%) on ``VDD`` and 1.98 mV (0.28%) on ``VSS`` at 79.9 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
+The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-15's sign-off measured 1.68 mV (0.24%) on ``VDD`` and 1.80 mV (0.26%) on ``VSS`` at 79.7 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
 
 Power
 -----
 
-Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k = 8 and m = 4, by the sign-off run of route-14. The split by part is the sign-off run's own.
+Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k = 8 and m = 4, by the sign-off run of route-15. The split by part is the sign-off run's own.
 
 .. list-table::
    :header-rows: 1
@@ -242,22 +242,22 @@ Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k =
    * - part
      - power (mW)
    * - clock buffers and clock gates
-     - 7.0
+     - 6.8
    * - registers
-     - 10.5
+     - 10.6
    * - combinational cells
-     - 14.4
+     - 14.3
    * - SRAMs, with 3 mW each added to the model's figure
      - 48.0 (estimate)
    * - total
-     - 79.9 (estimate)
+     - 79.7 (estimate)
    * - of which leakage
      - 1.1
 
 Thermal sensor keep-out
 -----------------------
 
-The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the layout check of route-14 confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the layout check of route-15 confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
 
 The LEF abstract leaves M1 to M4 open over the keep-out, and the DEF holds it as a placement blockage and as routing blockages on M1 to M4. The sensor must be placed as a fixed instance in the opening (see Hand-off views).
 
@@ -286,7 +286,7 @@ Test
      - 0
      - both 10 ns
 
-The design is full scan with eight chains, stitched by location after placement. No chain crosses a clock domain and none ends on the first stage of a synchronizer.
+The design is full scan with eight chains, stitched by location after placement, with the flops of each clock gate kept together in a chain. No chain crosses a clock domain and none ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ The design is full scan with eight chains, stitched by location after placement.
      - 295
      - ``scan_in[7]``, ``scan_out[7]``
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of the final netlist of route-14 moved a pattern through all eight chains.
+With ``test_mode`` high the reset synchronizers are bypassed, so the tester drives ``rst_n`` and ``ring_rst_n`` straight to the logic. Every clock gate takes ``scan_en`` as its test enable, so the gated flops shift. Each sign-off mode holds ``test_mode`` and ``scan_en`` constant, so no timed path starts at either. The flow bounds their fan-out trees to 5.0 ns, half the test period, while it repairs timing, but sign-off does not time them. The tester must therefore give them at least 5.0 ns to settle before the next clock edge. A shift simulation of the final netlist of route-15 moved a pattern through all eight chains.
 
 Hand-off views
 --------------
@@ -357,28 +357,27 @@ The check holds the views to the final DEF in pins with their layers and shapes,
      - ``par_tvalid``, derated model and sign-off (ps)
      - ``ring_out_valid``, derated model and sign-off (ps)
    * - SS
-     - 1.82
-     - 553.4, 553.6
-     - 324.1, 318.0
+     - 1.83
+     - 558.5, 558.9
+     - 363.2, 363.4
    * - TT
      - 1.13
-     - 407.4, 407.5
-     - 229.7, 223.5
+     - 411.7, 412.0
+     - 258.7, 258.9
    * - FF
      - 1.09
-     - 327.8, 327.9
-     - 177.8, 171.8
+     - 332.2, 332.5
+     - 200.4, 200.6
 
-All figures in the table are route-14's, from the views check of ``make signoff``.
+All figures in the table are route-15's, from the views check of ``make signoff``.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves every corner with a 10% derate. The SRAM timing inside the macro (the read of about 240 ps at SS, the slack of paths into and out of the banks and the hold at the SRAM inputs) is therefore an estimate, and so is every model figure that depends on it.
 
 Known weaknesses
 ----------------
 
-Release 1.2 meets every limit of its sign-off and of the plan's budgets. These items leave little margin or miss one of the project's own checks, and a chip flow should allow for them.
+Release 1.3 meets every limit of its sign-off. These items leave little margin or miss one of the project's own checks, and a chip flow should allow for them.
 
-- Hold is met by 1.2 ps at FF, on a scan hop between two accumulator entries inside the macro (``u_acc_file.g_entry[0].rows[37]`` to ``u_acc_file.g_entry[1].rows[34]``). No port path is involved, so a chip flow cannot add margin there, and the figure rests on the sign-off corners as given.
-- Setup is met by 6.8 ps at SS, clock-pin slew by 6.7 ps under 60 ps at TT and the tree's skew by 8.5 ps under the plan's 60 ps.
-- With sign-off's late derate applied, the Liberty models' clock-to-output of ``ring_out_valid`` lies 6.1 ps above sign-off's late arrival at SS and FF and 6.2 ps at TT, over the views check's 5 ps (``par_tvalid``: -0.2 ps). The models are thus pessimistic on that output's setup, and the early side, which a chip's hold check uses, was not compared. The cause was not traced.
-- The hottest standard-cell tile is 5.5 um from the keep-out, but the second, 22.8 um away, carries 96% of its power density, so the sensor sits at the hot spot with little to spare.
+- The ``clk`` registers spread over 65.2 ps at SS (274.5 to 339.7 ps), over the plan's own 60 ps budget. The latest hang on one leaf of accumulator entry 0. Sign-off's port skew is 21.7 to 24.8 ps against 47.05 ps, since the port registers lie elsewhere, and setup and hold inside the macro are met with the spread included.
+- Hold is met by 4.8 ps at FF, on a scan hop in the host receive stage (``u_host_rx.beat_data[45]`` to ``beat_data[46]``), and setup by 5.0 ps at SS, on a path from an SRAM read register into lane 0. Clock-pin slew at TT is 4.8 ps under 60 ps.
+- The hottest standard-cell tile, in ingest logic, is 22.8 um from the keep-out, against the project's 20 um. The tile beside the keep-out carries 97% of its power density, so the sensor sits at the edge of the hot region rather than on its peak.

@@ -220,3 +220,12 @@ Runs
      - 0
      - 0 router violations, DRC pass on 85 of 425 windows
      - 95,097 cells, 60.0%
+   * - route-15
+     - 11892c7 (clean checkout, route-14's build folder copied, synthesis kept) to the first ECO round; c6b9563 for the timing round, 5214f90 for its second pass and ``make signoff`` (record in ``route-15.rst``)
+     - SIGNOFF PASS, 28 checks, and the release bars (29); own checks pass but for the ``clk`` spread (65.2 ps) and the hot spot (22.8 um); release 1.3
+     - +5.0
+     - 0
+     - +4.8 ps at FF, +22.0 ps at SS
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 90,419 cells, 59.2%

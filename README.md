@@ -2,43 +2,43 @@
 
 `ec_engine` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information (CRC-16 guard, application tag, Type 1 reference tag), forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. Rebuilds run decode matrices through the same path. It is built as one flat hard macro on ASAP7 with eight `fakeram_256x128` SRAMs, at a core clock of 941 ps.
 
-![routed ec_engine of route-14, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-14/final.png)
+![routed ec_engine of route-15, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-15/final.png)
 
-The design is **signed off** by the sign-off command, with two items of the project's own checks open. Run route-14 (`runs/route-14.rst`) lays out the RTL with five accumulator slots and the ring node's fix for a request held across a core reset. `signoff run signoff/ec_engine.toml --record` on it gave SIGNOFF PASS (28 checks), with setup met by 6.8 ps at SS and hold by 1.2 ps at FF. The project's own checks pass except for two items, both listed in `signoff/pending`: the layout check finds cells and macros at 60.04% of the core, over the flow's placement density of 0.60 that it holds the final layout to, and the views check finds the Liberty models' clock-to-output of `ring_out_valid` 6.1 to 6.2 ps over sign-off's, against its 5 ps tolerance. Neither is a limit of the specification. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.2.
+The design is **signed off** by the sign-off command, with two items of the project's own checks open. Run route-15 (`runs/route-15.rst`) lays out the RTL with five accumulator slots and the ring node's fix for a request held across a core reset, with scan chains that keep each clock gate's flops together, a buffer at the `ring_clk` pin and a second ECO timing pass. `signoff run signoff/ec_engine.toml --record` on it gave SIGNOFF PASS (28 checks), with setup met by 5.0 ps at SS and hold by 4.8 ps at FF. The project's own checks pass except for two items, both listed in `signoff/pending`: the layout check finds the `clk` registers spread over 65.2 ps at SS, over the plan's 60 ps budget, and the hot-spot check finds the hottest standard-cell tile 22.8 um from the sensor keep-out against 20 um, with the tile beside the keep-out at 97% of it. Neither is a limit of the specification. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.3.
 
 ## Targets and results
 
-Each figure names its run. Run route-14 is `make build/flow/6_final.gds THREADS=12` from a clean checkout at commit ba7cc2a with an empty build folder, the ECO timing round again at commit 978c28a, and `make signoff THREADS=14` at commit 978c28a in that checkout (`runs/route-14.rst`). Run bench-4 measured the rate in steady state (`runs/bench-4.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
+Each figure names its run. Run route-15 is `make build/flow/6_final.gds THREADS=14` in a clean checkout of commit 11892c7 whose build folder began as a copy of route-14's (synthesis taken as built), the ECO timing round at commit c6b9563, its second pass at commit 5214f90, and `make signoff THREADS=14` at commit 5214f90 in that checkout, with the first pass kept as built (`runs/route-15.rst` gives the commands). Run bench-4 measured the rate in steady state (`runs/bench-4.rst`). Figures marked *estimate* rest on the typical-only `fakeram_256x128` model: SRAM timing is that model with a 10% derate at every corner, and SRAM power is the model's figure with 3 mW added for each SRAM.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| bench, every run | pass | 16 of 16 items, 12 runs on the RTL (`make bench` in CI adds every run from all ones and 32 random start states) | route-14 | 978c28a |
-| gate-level runs | pass on both netlists | 24 of 24, from three random seeds and all ones | route-14 | 978c28a |
-| stripe cycles, k = 8, m = 4, steady state | at most 1,100 | 1024.0 (the host port's own pace) | route-14 | 978c28a |
+| bench, every run | pass | 16 of 16 items, 12 runs on the RTL (`make bench` in CI adds every run from all ones and 32 random start states) | route-15 | 5214f90 |
+| gate-level runs | pass on both netlists | 24 of 24, from three random seeds and all ones | route-15 | 5214f90 |
+| stripe cycles, k = 8, m = 4, steady state | at most 1,100 | 1024.0 (the host port's own pace) | route-15 | 5214f90 |
 | rate at k = 4 to 7, alternating and mixed k, steady state | 1,100 x k / 8 a stripe | met in every case (k = 4: 516.5 of 550; k = 4 and 7 alternating: 709.2 of 756.25; k = 4 and 5 alternating: 600.5 of 618.75) | bench-4 | b7276ea |
-| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-14 | 978c28a |
-| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-14 | 978c28a |
-| mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | route-14 | 978c28a |
-| cells | about 50,000 | 84,627 synthesized, 95,097 routed, `ACC_SLOTS` = 5 | route-14 | 978c28a |
-| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um, frozen with 53.5% at four slots; the synthesized netlist now fills 55.1% of it | route-14 | 978c28a |
-| setup at SS, 941 ps | met | +6.8 ps (SRAM paths: estimate) | route-14 | 978c28a |
-| hold at FF (and every corner) | met | +1.2 ps at FF, +21.1 ps at SS, on a scan hop between accumulator entries | route-14 | 978c28a |
-| slew | Liberty limits, 0.32 ns | met, 0 pins over, worst 0.302 ns at SS | route-14 | 978c28a |
-| clock-pin slew at TT | at most 60 ps | met, worst 53.3 ps on 9,895 pins | route-14 | 978c28a |
-| hold buffers | under 8% of cell area, none on an SRAM input | 4.72%, none on an SRAM input | route-14 | 978c28a |
-| SLVT share | at most 28% of cells | 3.42% | route-14 | 978c28a |
-| scan | 8 chains, 0 to 6 balanced | 7 x 1,371 to 1,372 core flops, 295 ring flops; shift simulation passes | route-14 | 978c28a |
-| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-14 | 978c28a |
-| keep-out | no cells, no M1 to M4 wiring | clear | route-14 | 978c28a |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-14 | 978c28a |
-| static IR drop | at most 2.5% per rail | 0.28% (VDD), 0.28% (VSS) at 79.9 mW (estimate) | route-14 | 978c28a |
-| power at the workload, TT | none set | 79.9 mW (estimate) | route-14 | 978c28a |
-| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 51.5 ps, 324.9 ps | route-14 | 978c28a |
-| hot spot (own check) | hottest tile within 20 um of the keep-out | 5.5 um: hottest tile 3,991 mW/mm2, mostly ingest logic; the second, 22.8 um away, is at 96% of it | route-14 | 978c28a |
-| hand-off views (own check) | every view written and checked | 61 of 64 items; the 3 misses are the `ring_out_valid` clock-to-output, 6.1 to 6.2 ps over sign-off's against 5 ps | route-14 | 978c28a |
-| utilization of the final layout (own check) | at most the placement density, 0.60 | 60.04%, missed | route-14 | 978c28a |
+| parity latency | at most 8 cycles | 7 (the run fails on two added stages, bench-3) | route-15 | 5214f90 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.1% branches | route-15 | 5214f90 |
+| mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | route-15 | 5214f90 |
+| cells | about 50,000 | 84,627 synthesized, 90,419 routed, `ACC_SLOTS` = 5 | route-15 | 5214f90 |
+| outline | 1.5:1 at 53% at RTL freeze | core 243.0 x 162.0 um, frozen with 53.5% at four slots; the synthesized netlist now fills 55.1% of it | route-15 | 5214f90 |
+| setup at SS, 941 ps | met | +5.0 ps (SRAM paths: estimate) | route-15 | 5214f90 |
+| hold at FF (and every corner) | met | +4.8 ps at FF, +22.0 ps at SS, on a scan hop in the host receive stage | route-15 | 5214f90 |
+| slew | Liberty limits, 0.32 ns | met, 0 pins over, worst 0.294 ns at SS | route-15 | 5214f90 |
+| clock-pin slew at TT | at most 60 ps | met, worst 55.2 ps on 9,895 pins | route-15 | 5214f90 |
+| hold buffers | under 8% of cell area, none on an SRAM input | 1.97% (3,263), none on an SRAM input | route-15 | 5214f90 |
+| SLVT share | at most 28% of cells | 3.87% | route-15 | 5214f90 |
+| scan | 8 chains, 0 to 6 balanced | 7 x 1,371 to 1,372 core flops, 295 ring flops; shift simulation passes | route-15 | 5214f90 |
+| routing | M1 to M7, no violation | 0 router violations, nothing above M7 | route-15 | 5214f90 |
+| keep-out | no cells, no M1 to M4 wiring | clear | route-15 | 5214f90 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 85 of 425 windows) | route-15 | 5214f90 |
+| static IR drop | at most 2.5% per rail | 0.24% (VDD), 0.26% (VSS) at 79.7 mW (estimate) | route-15 | 5214f90 |
+| power at the workload, TT | none set | 79.7 mW (estimate) | route-15 | 5214f90 |
+| clock skew, insertion at SS (own budget) | 60 ps, 350 ps | 65.2 ps, missed; 339.7 ps | route-15 | 5214f90 |
+| hot spot (own check) | hottest tile within 20 um of the keep-out | 22.8 um, missed: hottest tile 3,868 mW/mm2, mostly ingest logic; the tile beside the keep-out is at 97% of it | route-15 | 5214f90 |
+| hand-off views (own check) | every view written and checked | every item passes; model clock-to-output within 0.4 ps of sign-off's | route-15 | 5214f90 |
+| utilization of the final layout (own check) | at most the placement density, 0.60 | 59.17% | route-15 | 5214f90 |
 
-`signoff/pending` lists the two own-check misses. The weaknesses that route-14 leaves are listed below.
+`signoff/pending` lists the two own-check misses. The weaknesses that route-15 leaves are listed below.
 
 ## What is closed and what is open
 
@@ -46,25 +46,26 @@ Closed: the port and register specification (`doc/interface.rst`), the plan with
 
 Open:
 
-- The final layout fills 60.04% of the core, over the 0.60 to which the layout check holds it. The fifth accumulator slot adds 1.6 points, and the hold buffers on scan hops between accumulator entries about 0.4 more (8,027 hold buffers against route-13's 6,067). The chains are stitched by placement, so the same row bit of neighbouring entries, whose gated clocks arrive up to 50 ps apart, follow one another. Stitching that keeps each entry's rows together has not been tried.
-- The Liberty models' clock-to-output of `ring_out_valid`, with sign-off's late derate, lies 6.1 to 6.2 ps above sign-off's at SS, FF and TT, over the views check's 5 ps (route-13: 4.6 to 4.7 ps). The cause is not traced, and the early side is not compared.
-- Margins are small: hold +1.2 ps at FF on a scan hop inside the accumulator file, setup +6.8 ps, clock-pin slew 6.7 ps under its limit, skew 8.5 ps under the plan's budget, and the hot spot's second tile, 22.8 um from the keep-out, at 96% of the first.
+- The `clk` registers spread over 65.2 ps at SS (274.5 to 339.7 ps), over the plan's 60 ps budget. The latest hang on a 31-load leaf of accumulator entry 0, on the level-1 net whose other leaf driver the ECO timing round moved 35 um to its loads; the round's second pass closed setup and hold but found no sizing step that narrowed the spread. Splitting that leaf, or placing a moved driver between its parent and its loads, has not been tried.
+- The hottest standard-cell tile, in ingest logic, lies 22.8 um from the sensor keep-out against the 20 um of the hot-spot check. The tile beside the keep-out carries 97% of its power density; in route-14 the order was the other way round (96%).
+- Margins are small: setup +5.0 ps at SS, hold +4.8 ps at FF, clock-pin slew 4.8 ps under its limit.
+- The ECO timing round stopped on RSZ-0074 for one data net in route-15, whose global route gave the resizer a tree to one of its 22 loads. The repair now runs again on placement estimates for the nets it changes. The cause in the resizer or the global router was not traced.
+- The clock balance step stops its climb at a buffer named `clkbuf_port` or `ring_clkbuf_port`, but the tree step names the port buffers with a number appended (`clkbuf_port14102` in route-15), so that stop never applies; the climb is bounded by its depth alone.
 - The held write-data copies have no clock gate of their own, so each copy's 512 enable muxes and clock pins cost power while idle.
-- The timing round's report counts the nets it reroutes as 0, although its repair changes cells and it moves a leaf driver; the router's incremental global route opens those nets itself, and the count was not corrected.
 - The ingest's next-bank hint (mutant survivor 96) changes only the order of reads, and no rate case sees it.
-- A clean-checkout build with sign-off takes about three hours on this machine.
+- A clean-checkout build with sign-off takes about three and a half hours on this machine.
 
 Runs and withdrawn trials are recorded under `runs/`, and `runs/runs.rst` lists the layout runs.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design of commit 978c28a, built by run route-14 (record in `runs/route-14.rst`, release notes in `doc/release.rst`, figures in `doc/integration.rst`). The commits after it change documents, run records and `signoff/pending` only. `signoff run signoff/ec_engine.toml --release` ran on that build in the same checkout, at commit 64fd3fb:
+Release 1.3 is the design of commit 5214f90, built by run route-15 (record in `runs/route-15.rst`, release notes in `doc/release.rst`, figures in `doc/integration.rst`). The commits after it change documents, run records and `signoff/pending` only. `signoff run signoff/ec_engine.toml --release` ran on that build in the same checkout, at commit c13a864:
 
 ```
 SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Release 1.2 answers RESET to a request for the ring node that waits behind other flits while a short core reset comes and goes, where release 1.1 executed it after the reset and answered OK, and it has five accumulator slots, so that every sequence of stripes with k from 4 to 8 meets the rate in steady state (release 1.1 missed it by up to 6 cycles a stripe when k = 4 alternated with k = 6 or 7). Release 1.1 (commit 71c3a12, run route-13) was signed off with every own check passing. Release 1.0 (commit a135ab6, run release-1) was not signed off. The pins, supply straps, outline and keep-out are those of release 1.0.
+Release 1.3 has the RTL of release 1.2 and a new layout: scan chains that keep each clock gate's flops together (3,263 hold buffers against 8,027, fill 59.17% against 60.04%), a buffer at the `ring_clk` pin (the models' `ring_out_valid` clock-to-output now within 0.2 ps of sign-off's, against 6.1 ps over), and a second ECO timing pass. Release 1.2 (commit 978c28a, run route-14) answered RESET to a ring request held across a short core reset and added the fifth accumulator slot, and was signed off with the fill and that model figure open. Release 1.1 (commit 71c3a12, run route-13) was signed off with every own check passing. Release 1.0 (commit a135ab6, run release-1) was not signed off. The pins, supply straps, outline and keep-out are those of release 1.0.
 
 ## Tools
 
@@ -83,7 +84,7 @@ The project needs the installed `signoff` command (the sign-off, see `signoff he
 | `make check-floorplan` | the project's check of the placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation of the synthesized netlist: no control output unknown after reset |
 | `make picture` | the placed layout picture, flops coloured by unit |
-| `make gds` | clock tree, global and detailed routing, the two ECO rounds on the extracted layout (clock nets, slew, setup and hold, then a timing round with a clock balance step), final views and GDS under `build/flow` (`ECO=0` finishes the routed database without them) |
+| `make gds` | clock tree, global and detailed routing, the ECO rounds on the extracted layout (clock nets, slew, setup and hold, then a timing round with a clock balance step, run twice), final views and GDS under `build/flow` (`ECO=0` finishes the routed database without them) |
 | `make signoff` | the whole sign-off run (renews `runs/signoff.csv`), the project's own checks on the final layout (layout, floorplan and scan, four-state run, scan shift simulation, hot spot), and the hand-off views |
 | `make check-layout` | the project's check of the final layout: keep-out, layers, utilization, SLVT share, hold-buffer share, clock skew and insertion |
 | `make check-hotspot` | the standard-cell power map of the final layout at the workload's activity (TT, 10 um tiles) and the hottest tile's distance from the sensor keep-out |
