@@ -3,7 +3,7 @@ ec_engine release 1.3
 
 ``ec_engine`` is the erasure-coding protection-information engine of a storage array controller. It checks host writes that carry T10 protection information, forwards the source sectors to their drives with remapped reference tags, and computes up to four Reed-Solomon parity fragments over GF(2^8) at one 16-byte beat per cycle. It is delivered as one flat hard macro on ASAP7 of 247.32 um by 166.32 um, with eight ``fakeram_256x128`` SRAMs, ``clk`` at 941 ps and ``ring_clk`` at 5.0 ns. The ports and registers are given in the interface specification, and pins, supplies, clocks, resets and test in the integration notes.
 
-Release 1.3 is the design of commit 5214f90, built by run route-15 (its record gives the commits at which each stage ran). ``make signoff THREADS=14`` at that commit ran ``signoff run signoff/ec_engine.toml --record``, which gave SIGNOFF PASS, 28 checks. The project's own checks pass except for two items, which stand in ``signoff/pending``: the ``clk`` registers spread over 65.2 ps at SS against the plan's 60 ps, and the hottest standard-cell tile lies 22.8 um from the sensor keep-out against 20 um, with the tile beside the keep-out at 97% of it. The release sign-off (``signoff run signoff/ec_engine.toml --release``) then ran on the same build in the same checkout, at commit c13a864, which changes only ``signoff/pending``, ``runs/signoff.csv`` and a picture under ``runs/``::
+Release 1.3 is the design of commit 5214f90, built by run route-15 (its record gives the commits at which each stage ran). ``make signoff THREADS=14`` at that commit, with the timing round's first pass kept as built, ran ``signoff run signoff/ec_engine.toml --record``, which gave SIGNOFF PASS, 28 checks. The project's own checks pass except for two items, which stand in ``signoff/pending``: the ``clk`` registers spread over 65.2 ps at SS against the plan's 60 ps, and the hottest standard-cell tile lies 22.8 um from the sensor keep-out against 20 um, with the tile beside the keep-out at 97% of it. The release sign-off (``signoff run signoff/ec_engine.toml --release``) then ran on the same build in the same checkout, at commit c13a864, which changes only ``signoff/pending``, ``runs/signoff.csv`` and a picture under ``runs/``::
 
     SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 

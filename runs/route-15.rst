@@ -7,11 +7,11 @@ How it was built
 ----------------
 
 - ``make build/flow/6_final.gds THREADS=14`` in a fresh clone of commit 11892c7, whose build folder began as a copy of route-14's, so that synthesis was taken as built and every stage from the floorplan on ran anew (the floorplan script's comment changed). The stages up to the first ECO round's routed layout come from this commit.
-- The ECO timing round stopped on RSZ-0074 (below). Commits b895011, 9efd0db and 84ef2c6 tried to mend it and failed in the same way; commit c6b9563 mended it, and the timing round's first pass was built at that commit.
+- The ECO timing round stopped on RSZ-0074 (below). Commits b895011, 9efd0db, 84ef2c6 and 416a4c6 tried to mend it and failed in the same way; commit c6b9563 mended it, and the timing round's first pass was built at that commit.
 - Commit 5214f90 adds the timing round's second pass (stage ``5_5_eco_timing2``), built with ``make -o build/flow/5_4_eco_timing_place.odb -o build/flow/5_4_eco_timing.odb build/flow/6_final.gds THREADS=14``. The ``-o`` options keep the first pass as built: 5214f90 changes its script only to take its file names from the environment, with the first pass's names as the defaults. The content stamp of that script was then dated back to before the first pass, so that the sub-makes of ``make signoff``, which do not inherit ``-o``, take it as built too.
 - ``make -o build/flow/5_4_eco_timing_place.odb -o build/flow/5_4_eco_timing.odb signoff THREADS=14`` at commit 5214f90 in that checkout.
 
-A build from an empty folder at commit 5214f90 runs the same scripts in the same order.
+A build from an empty folder at commit 5214f90 would run the same scripts in the same order; that build was not run.
 
 Changes
 -------
@@ -30,7 +30,7 @@ RSZ-0074 in the timing round (commit c6b9563). On the first round's routed layou
 
 The net has 22 loads in OA21 and NAND2 pairs at x = 2.6 to 4.0 um, by the west edge of the core. It stopped the repair in the same way with the net set dont_touch, with the net and all its cells set dont_touch, without buffering, and with its global route renewed by reconnecting a load. A repair that stops so now runs again with the resizer's estimates of the nets that it changes taken from placement; the other nets keep their extracted parasitics. The cause in the resizer or the global router was not traced.
 
-Second timing pass (commit 5214f90). The first pass moved two leaf drivers to the centre of their loads, ``clkbuf_leaf_7`` of entry 0 by 35 um and ``clkbuf_leaf_14`` of entry 1 by 24 um, and timed them on the extraction from before the moves. Routed, the first pass came out at setup -12.1 ps and hold -4.4 ps, with the ``clk`` registers at SS up to 339.0 ps, all in accumulator entry 0. The second pass balances and repairs on that layout's own extraction.
+Second timing pass (commit 5214f90). The first pass moved two leaf drivers to the centre of their loads, ``clkbuf_leaf_7`` of entry 0 by 35 um west and ``clkbuf_leaf_14`` of entry 1 by 24 um east, and timed them on the extraction from before the moves. Routed, the first pass came out at setup -12.1 ps and hold -4.4 ps, with the ``clk`` registers at SS up to 339.0 ps, the latest of them in accumulator entry 0. The second pass balances and repairs on that layout's own extraction.
 
 Stages
 ------
