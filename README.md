@@ -4,7 +4,7 @@
 
 ![routed ec_engine of route-15, cells coloured by unit, SRAM row in grey, sensor keep-out hatched](runs/route-15/final.png)
 
-The design is **signed off** by the sign-off command, with two items of the project's own checks open. Run route-15 (`runs/route-15.rst`) lays out the RTL with five accumulator slots and the ring node's fix for a request held across a core reset, with scan chains that keep each clock gate's flops together, a buffer at the `ring_clk` pin and a second ECO timing pass. `signoff run signoff/ec_engine.toml --record` on it gave SIGNOFF PASS (28 checks), with setup met by 5.0 ps at SS and hold by 4.8 ps at FF. The project's own checks pass except for two items, both listed in `signoff/pending`: the layout check finds the `clk` registers spread over 65.2 ps at SS, over the plan's 60 ps budget, and the hot-spot check finds the hottest standard-cell tile 22.8 um from the sensor keep-out against 20 um, with the tile beside the keep-out at 97% of it. Neither is a limit of the specification. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.3.
+The design is **not signed off**: two items of the project's own checks miss, and the layout was not built by one `make signoff` from a clean checkout. Run route-15 (`runs/route-15.rst`) lays out the RTL with five accumulator slots and the ring node's fix for a request held across a core reset, with scan chains that keep each clock gate's flops together, a buffer at the `ring_clk` pin and a second ECO timing pass. `signoff run signoff/ec_engine.toml --record` on it gave SIGNOFF PASS (28 checks), with setup met by 5.0 ps at SS and hold by 4.8 ps at FF. The project's own checks pass except for two items, both listed in `signoff/pending`: the layout check finds the `clk` registers spread over 65.2 ps at SS, over the plan's 60 ps budget, and the hot-spot check finds the hottest standard-cell tile 22.8 um from the sensor keep-out against 20 um, with the tile beside the keep-out at 97% of it. Neither is a limit of the specification. The release bars (`signoff run signoff/ec_engine.toml --release`, in the same checkout after that run) pass as well (29 checks), and the build is release 1.3.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ Release 1.3 is the design of commit 5214f90, built by run route-15 (record in `r
 SIGNOFF PASS ec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-Release 1.3 has the RTL of release 1.2 and a new layout: scan chains that keep each clock gate's flops together (3,263 hold buffers against 8,027, fill 59.17% against 60.04%), a buffer at the `ring_clk` pin (the models' `ring_out_valid` clock-to-output now within 0.2 ps of sign-off's, against 6.1 ps over), and a second ECO timing pass. Release 1.2 (commit 978c28a, run route-14) answered RESET to a ring request held across a short core reset and added the fifth accumulator slot, and was signed off with the fill and that model figure open. Release 1.1 (commit 71c3a12, run route-13) was signed off with every own check passing. Release 1.0 (commit a135ab6, run release-1) was not signed off. The pins, supply straps, outline and keep-out are those of release 1.0.
+Release 1.3 has the RTL of release 1.2 and a new layout: scan chains that keep each clock gate's flops together (3,263 hold buffers against 8,027, fill 59.17% against 60.04%), a buffer at the `ring_clk` pin (the models' `ring_out_valid` clock-to-output now within 0.2 ps of sign-off's, against 6.1 ps over), and a second ECO timing pass. Release 1.2 (commit 978c28a, run route-14) answered RESET to a ring request held across a short core reset and added the fifth accumulator slot, and gave SIGNOFF PASS with the fill and that model figure open, so it was not signed off. Release 1.1 (commit 71c3a12, run route-13) was signed off with every own check passing. Release 1.0 (commit a135ab6, run release-1) was not signed off. The pins, supply straps, outline and keep-out are those of release 1.0.
 
 ## Tools
 
