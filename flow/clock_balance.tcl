@@ -44,7 +44,8 @@ proc balance_extremes {pins} {
 }
 
 # The buffers above a pin, nearest first, up to depth of them, stopping at a
-# clock gate or the port.
+# clock gate or at the buffer on the clock port (the one whose input net
+# holds a port; the tree step's insert_buffer appends a number to its name).
 proc balance_buffers_above {pin depth} {
   set buffers {}
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -52,7 +53,9 @@ proc balance_buffers_above {pin depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in {clkbuf_port ring_clkbuf_port}} break
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} break
     lappend buffers $inst
     set net [[$inst findITerm A] getNet]
   }

@@ -6,7 +6,7 @@ source $platform/setRC.tcl
 # The platform estimates clock wires at 51 ohm/um, far above the 19 ohm/um
 # of M5, where the tree is routed.
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set_dont_use $base_dont_use
 set block [ord::get_db_block]

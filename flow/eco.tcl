@@ -159,9 +159,15 @@ proc resize {name master} {
 # buffer of the driver's size at their centre, driven from the same parent
 # net, so they gain no stage and both halves drive less wire. Returns 0, and
 # changes nothing, where no sink or every sink would move.
+# The driver then moves to the centre of the sinks that it keeps. In run
+# route-15 a split toward an accumulator leaf's east end left its driver with
+# ten sinks 35 to 50 um to its west, which came out of this round's route at
+# 79.5 ps at TT (53.8 ps before), and the timing round moved the driver after
+# its own clock balance, which had timed the old place. The parent net gains
+# the new buffer as a load and is routed again in any case.
 proc split_clock_net {driver far_x far_y} {
   upvar #0 block block clock_buffers clock_buffers clock_nets clock_nets split_leaves split_leaves \
-    new_buffers new_buffers
+    new_buffers new_buffers moved_drivers moved_drivers
   set net [[$driver findITerm Y] getNet]
   set parent [[$driver findITerm A] getNet]
   set driver_box [$driver getBBox]
@@ -201,6 +207,25 @@ proc split_clock_net {driver far_x far_y} {
   $buffer setPlacementStatus PLACED
   dict set clock_nets [$branch getName] 1
   puts "split [$net getName]: [llength $moved] of $loads loads to clkbuf_eco_$clock_buffers"
+
+  set kept_x 0
+  set kept_y 0
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    incr kept_x $x
+    incr kept_y $y
+    incr kept
+  }
+  set master [$driver getMaster]
+  set x [expr {$kept_x / $kept - [$master getWidth] / 2}]
+  set y [expr {$kept_y / $kept - [$master getHeight] / 2}]
+  puts [format "  driver %s moved from (%.3f, %.3f) to (%.3f, %.3f), the centre of its %d loads" \
+    [$driver getName] [expr {[$driver_box xMin] / 1000.0}] [expr {[$driver_box yMin] / 1000.0}] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] $kept]
+  $driver setLocation $x $y
+  if {[$driver getName] ni $moved_drivers} { lappend moved_drivers [$driver getName] }
   return 1
 }
 
@@ -240,6 +265,7 @@ set clock_pin_limit_tt 54.0
 set leaf_split_limit 3
 set clock_buffers 0
 set split_leaves {}
+set moved_drivers {}
 set new_buffers {}
 set clock_resized {}
 set clock_tt_left {}
@@ -535,14 +561,15 @@ repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
 repair_hold 5
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so only new and resized cells
-# move and the fewest routed nets are opened.
+# Cells that the repair left alone are locked, so only new, resized and moved
+# cells move and the fewest routed nets are opened.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   if {![dict exists $masters_before $name]} continue
   if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  if {$name in $moved_drivers} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -587,6 +614,7 @@ puts $report [format "cells added      %d" $added]
 puts $report [format "clock pins at TT %d over %.0f ps on the routed layout left without a split or size" [llength $clock_tt_left] $clock_pin_limit_tt]
 puts $report [format "clock resized    %d" [llength $clock_resized]]
 puts $report [format "clock buffers    %d leaves split" $clock_buffers]
+puts $report [format "leaf drivers     %d moved to the centre of the loads that they keep" [llength $moved_drivers]]
 puts $report [format "clock slew left  %d clock drivers without a stronger size" [llength $clock_left]]
 puts $report [format "slew resized     %d" $slew_resized]
 puts $report [format "slew buffers     %d" $slew_buffers]

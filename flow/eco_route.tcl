@@ -24,7 +24,7 @@ if {[llength $joints]} {
 # that kept their wires stay as they are, and the opened ones are routed
 # along their incremental global routes.
 set start [clock seconds]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc $report_dir/${tag}_drc.rpt \
   -drc_report_iter_step 5 \

@@ -8,7 +8,7 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 # The thread count comes from THREADS through setup.tcl, so runs repeat.
 set start [clock seconds]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 5 \
