@@ -214,7 +214,7 @@ The count is over the estimate for these reasons:
 - The two multiply lanes with their input stage and the accumulator file hold 48,535 cells, 57% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 5 the accumulator file holds 2,560 row flops (five slots of four 128-bit rows) and their merge logic.
 - Buffers and inverters make up 14,526 cells (17.2%), and 4,672 of them drive nets that reach more than one unit.
 - Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 0.073 um2 on each of the 9,895 flops, 722 um2 in all.
-- The routed netlist of run route-15 has 90,419 standard cells. The clock tree, 3,263 hold buffers and the repair buffers come on top of the synthesized count.
+- The routed netlist of run route-16 has 90,129 standard cells. The clock tree, 2,999 hold buffers and the repair buffers come on top of the synthesized count.
 
 .. list-table:: Synthesized netlist by unit (run route-14)
    :header-rows: 1
@@ -584,11 +584,11 @@ Hold is checked at FF with 8 ps uncertainty. Hold buffers must stay under 8% of 
 
 The plan gives the tree of ``clk`` two budgets of its own at SS, checked on the final layout: 350 ps of insertion delay to the latest sink and 60 ps of skew over the register clock pins. With 5% early and late derates, a chip timer puts about a tenth of the block's insertion delay on each port path as clock pessimism, so 350 ps keeps that near 35 ps, about the setup uncertainty. The skew budget is two setup uncertainties. Sign-off checks the registers on port paths apart from these, against the mean arrival.
 
-The accumulator rows hang behind five clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. ``ring_clk`` gets a BUFx16f at its pin too, so that the chip's driver sees one buffer input rather than the wire to the ring tree's root. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops.
+The accumulator rows hang behind five clock gates of 528 sinks each, the drain's slots behind one of 384, and the profile words behind 36 small gates. These gated branches are the deepest part of the tree, and the tree builder delays the free registers to match them. Without that balancing the accumulator rows arrive up to 140 ps after the free registers (run place-6), which is why the skew budget cannot be met by a faster free tree alone. Two settings shorten every path instead. Leaf clusters of up to 30 sinks within 60 um take one level off the register tree, and SLVT buffers with a BUFx16f root and a BUFx16f at the ``clk`` pin take about 40 ps off each level. ``ring_clk`` gets a BUFx16f at its pin too, so that the chip's driver sees one buffer input rather than the wire to the ring tree's root. The SLVT share of the cells rises by about one point. On place-6 the tree went from 313 to 384 ps at SS to 273 to 316 ps. The SRAM clock pins stay off the tree builder and are hung on the register tree afterwards, ahead of their input flops. The global router keeps the clock nets above the leaves on M5 to M7, since the tree builder estimates clock wires with the resistance of M5; leaf nets are routed as signals. On route-15's tree, global routing with those nets on M4 to M7 gave a register spread of 62.2 ps at SS and with them on M5 to M7 56.4 ps (latest 347.4 ps against 336.8 ps).
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves both corners and carries the 10% derate. Every figure that rests on it is an estimate. That covers the SRAM read budget above, the slack of paths into and out of the banks, hold at the SRAM inputs and the 3 mW per SRAM.
 
-Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps. Run route-11 showed that the first round's clock-pin rule, 50 ps at SS, lay well inside sign-off's measure of 60 ps at TT: it sized 104 leaves from BUFx16f to BUFx24, 142 pins were still over 50 ps at SS after it, and the spread grew from 58.3 to 71.5 ps once the round was routed. The first round now times the routed layout at TT alone (``flow/clock_slew_tt.tcl``) and splits each leaf with a pin over 54 ps, 90% of the limit, toward that pin; a pin over the limit still on its leaf after a split splits it again, up to three splits a leaf, and a leaf is sized up only where it cannot be split. In run route-12 the routed layout had 48 pins over 54 ps at TT (worst 66.5 ps) under five leaves; the round made six splits, sized no clock buffer, and its detailed route took 25 minutes against route-11's 64. A split leaves the leaf's driver where it was, so the loads that it keeps can lie to one side of it. In run route-14 one such part came out of the route at 62.9 ps at TT, and a BUFx24 in the driver's place gave only 62.2 ps, since the wire sets the slew. The timing round therefore moves the driver of a leaf with a pin over 57 ps at TT to the centre of its loads and routes its two nets again, which took that leaf's worst pin to 21.6 ps. The move lengthens the net into the driver, and the pass still times the moved nets on the extraction from before it. In run route-15 two moves left accumulator entry 0 about 10 ps later once routed (setup -12.1 ps, hold -4.4 ps), so the timing round now runs a second time on its own routed and extracted layout, where the clock balance and the repairs see the moves. The resizer builds a net's tree from its global route, and in route-15 one data net's route reached one of its 22 loads, which stopped setup repair (RSZ-0074); a repair that stops so runs again with the estimates of the nets it changes taken from placement.
+Run place-5 placed the design with scan flops and clock gates at a setup WNS of +27.7 ps at SS with ideal clocks. The runs before it (trial-1 at -77.1 ps, place-3 at -94.4 ps) led to the RTL changes that their records give. After the tree, routing and extraction, run route-2 missed setup by 25.4 ps on 20 endpoints and hold by 4.8 ps on 12. Global route then repaired with 10 ps of setup and 15 ps of hold margin, which covers what the two figures lose from global route to the extracted layout, and the port buffer at ``clk`` brought the tree in earlier. Run route-3 met setup after extraction with 9.2 ps to spare and missed hold by 3.2 ps at FF in the flow's own timing. The ECO stage closed both on its estimates, but its detailed route stopped on a pin without an access point, so route-3 was finished without it. The ECO stage now works in two rounds. The first repairs the clock nets on the extracted layout: a clock driver gets a larger clock buffer, never a data buffer, sibling leaves are sized together, and a leaf or level-4 net whose driver is already at the largest size is split, which took the late lane 0 registers in the gap between banks 3 and 4 in by about 100 ps (run route-7). It then repairs slew, setup and hold. Because it times the split nets on an estimate, a second round extracts the routed result and repairs setup and hold once more. Run route-8 met setup by 16.2 ps at SS and hold by 4.8 ps at FF that way, and run route-9 built the same layout from a clean checkout, but skew stayed at 67.0 ps. The second round now starts with a clock balance step on the extracted layout: it sizes the clock buffers above the latest and the earliest register pin one step at a time (BUFx12, BUFx16f, BUFx24) toward 55 ps, never splitting or moving a net. At these loads a BUFx24 leaf clocks its registers later than a BUFx16f, so the step undid the first round's sibling sizing in the gap between banks 3 and 4, and slowed the buffer below the drain's slot gate, whose registers were the earliest. Run route-10 then met skew at 53.6 ps and insertion at 301.7 ps at SS, setup by 5.4 ps and hold by 5.0 ps. Run route-11 showed that the first round's clock-pin rule, 50 ps at SS, lay well inside sign-off's measure of 60 ps at TT: it sized 104 leaves from BUFx16f to BUFx24, 142 pins were still over 50 ps at SS after it, and the spread grew from 58.3 to 71.5 ps once the round was routed. The first round now times the routed layout at TT alone (``flow/clock_slew_tt.tcl``) and splits each leaf with a pin over 54 ps, 90% of the limit, toward that pin; a pin over the limit still on its leaf after a split splits it again, up to three splits a leaf, and a leaf is sized up only where it cannot be split. In run route-12 the routed layout had 48 pins over 54 ps at TT (worst 66.5 ps) under five leaves; the round made six splits, sized no clock buffer, and its detailed route took 25 minutes against route-11's 64. A split then moves the leaf's driver to the centre of the loads that it keeps, so that no part of a leaf is left to one side of its driver (in run route-14 such a part came out of the route at 62.9 ps at TT, and a BUFx24 in the driver's place gave only 62.2 ps, since the wire sets the slew). The move is routed and extracted within the first round, before the timing round balances the tree: in run route-15, where the timing round made such moves after its own balance, the rerouted level-1 net left accumulator entry 0 about 10 ps later and the spread at 65.2 ps; in run route-16 the first round moved 9 drivers, its routed layout had no clock pin over 52.3 ps at TT, and the spread ended at 54.7 ps. The timing round still moves the driver of a leaf with a pin over 57 ps at TT to the centre of its loads, and it runs twice: the second pass balances and repairs on the first pass's own routed and extracted layout. The resizer builds a net's tree from its global route, and in route-15 one data net's route reached one of its 22 loads, which stopped setup repair (RSZ-0074); a repair that stops so runs again with the estimates of the nets it changes taken from placement.
 
 Verification
 ------------

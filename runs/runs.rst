@@ -229,3 +229,12 @@ Runs
      - 0
      - 0 router violations, DRC pass on 85 of 425 windows
      - 90,419 cells, 59.2%
+   * - route-16
+     - 2395275 (clean checkout, empty build folder), one ``make signoff`` from synthesis to the own checks (record in ``route-16.rst``)
+     - SIGNOFF PASS, 28 checks, and the release bars (29); own checks pass but for the hot spot (22.8 um); release 1.4
+     - +6.3
+     - 0
+     - +5.5 ps at FF, +26.8 ps at SS
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 90,129 cells, 59.1%
