@@ -46,7 +46,7 @@ Closed: the port and register specification (`doc/interface.rst`), the plan with
 
 Open:
 
-- The hottest standard-cell tile lies 22.8 um from the sensor keep-out against the 20 um of the hot-spot check, at the mouth of the channel between banks 2 and 3: ingest write-data flops and four clock buffers. The tile beside the keep-out carries 97% of its power density; in route-14 the order was the other way round (96%). The placement decides it, and no lever has been tried through a layout: partial placement blockages over the channel mouths stopped the placement stage's check (DPL-0004) in a trial.
+- The hottest standard-cell tile lies 22.8 um from the sensor keep-out against the 20 um of the hot-spot check, at the mouth of the channel between banks 2 and 3: ingest write-data flops and four clock buffers. The tile beside the keep-out carries 97% of its power density; in route-14 the order was the other way round (96%). The placement decides it. Partial placement blockages over the four channel mouths during global placement alone moved the hottest tile to 8.7 um of the keep-out on a trial's tree-step database (`runs/route-16.rst`), but no such lever has been taken through routing and sign-off.
 - Margins are small: setup +6.3 ps at SS, hold +5.5 ps at FF, clock-pin slew 7.7 ps under its limit.
 - The ECO timing round stopped on RSZ-0074 for one data net in route-15, whose global route gave the resizer a tree to one of its 22 loads. The repair runs again on placement estimates for the nets it changes when that happens (it did not in route-16). The cause in the resizer or the global router was not traced.
 - The held write-data copies have no clock gate of their own, so each copy's 512 enable muxes and clock pins cost power while idle.
