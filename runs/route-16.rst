@@ -125,6 +125,6 @@ What it shows, and what is left
 - Routing the clock trunks on the layers that the tree was estimated on, and moving a split leaf's driver in the round that splits it, took the spread from 65.2 ps to 54.7 ps and the latest register from 339.7 ps to 320.9 ps, with no leaf move left for the timing round. Port skew rose from 21.7 to 29.8 ps at SS and stays under its 47.05 ps limit.
 - The design was built once from an empty folder, synthesis to sign-off, at one commit.
 - The hot spot is unchanged from route-15, since the placement is the same: the two tiles lie within 4% of each other.
-- Two trials on route-16's power-grid database, outside the flow, put partial placement blockages at 50% over the mouths of the four pair channels: each 20 um wide (the 12 um channel and 4 um on either side) and 16 um tall, centred on the top edge of the SRAM row. Kept through legalization, they stopped the placement stage's check (DPL-0004: 339 fixed edge and tap cells inside them reported outside rows). Removed after global placement, before the scan chains and legalization, they let the stage and the tree step run. On the tree step's database, with wires estimated from placement, the hot-spot check then found the hottest tile at (72.2,92.2)-(82.2,102.2), 4,164.8 mW/mm2, 8.7 um from the keep-out (pass). The three hottest tiles all lay within 20 um, and the hottest beyond it, in lane 0, was at 75% of the hot spot. The same measure on route-16's own tree step gave 22.8 um and 98%. That tree step spread the ``clk`` registers over 50.3 ps (route-16: 52.3 ps), with 1,020 hold buffers (1,203), and setup at +0.1 ps (-0.1 ps). ``ring_clk`` spread over 22.3 ps against 9.7 ps. Neither trial was taken through routing or sign-off.
+- Two trials on route-16's power-grid database, outside the flow, put partial placement blockages at 50% over the mouths of the four pair channels: each 20 um wide (the 12 um channel and 4 um on either side) and 16 um tall, centred on the top edge of the SRAM row. Kept through legalization, they stopped the placement stage's check (DPL-0004: 339 fixed edge and tap cells inside them reported outside rows). Removed after global placement, before the scan chains and legalization, they let the stage and the tree step run. On the tree step's database, with wires estimated from placement, the hot-spot check then found the hottest tile at (72.2,92.2)-(82.2,102.2), 4,164.8 mW/mm2, 8.7 um from the keep-out (pass). The three hottest tiles all lay within 20 um, and the hottest beyond it, in lane 0, was at 75% of the hot spot. The same measure on route-16's own tree step gave 22.8 um and 98%. That tree step spread the ``clk`` registers over 50.3 ps (route-16: 52.3 ps), with 1,020 hold buffers (1,203), and setup at +0.1 ps (-0.1 ps). ``ring_clk`` spread over 22.3 ps against 9.7 ps. The flow's global-route step on that tree, run from a copy of its script, ended with no overflow (879.9 mm of wire against route-16's 880.1 mm), setup at -5.6 ps against -9.5 ps, hold at +14.1 ps against +14.9 ps, and the ``clk`` registers over 48.1 ps (275.2 to 323.3 ps) against 56.4 ps. Neither trial was taken through detailed routing or sign-off.
 - Margins stay thin: setup +6.3 ps, hold +5.5 ps, clock-pin slew 7.7 ps under its limit.
 - Mutant survivor 96 (the next-bank hint) still survives.
