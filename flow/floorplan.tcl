@@ -116,6 +116,24 @@ if {$::env(PAIR_GAPS)} {
   }
 }
 
+# CHANNEL MOUTHS
+# A half-density blockage over the mouth of each pair's pin channel, 4 um
+# wider than the channel on each side and 8 um above and below the row's
+# top. Without it global placement packs ingest write-data flops and their
+# clock buffers there: in run route-16 the hottest tile of the final layout
+# sat at the mouth between banks 2 and 3, 22.8 um from the keep-out. The
+# placement stage removes these blockages after global placement, because
+# the detailed placer takes the tap and end cells under them for cells
+# outside rows (DPL-0004).
+for {set pair 0} {$pair < 4} {incr pair} {
+  set mouth_x1 [expr {$margin + $pair * ($pair_width + $pair_gap) + $ram_width - 4.0}]
+  set mouth_x2 [expr {$margin + $pair * ($pair_width + $pair_gap) + $channel_offset + 4.0}]
+  set mouth [odb::dbBlockage_create $block \
+    [expr {round($mouth_x1 * $dbu)}] [expr {round(($ram_top - 8.0) * $dbu)}] \
+    [expr {round($mouth_x2 * $dbu)}] [expr {round(($ram_top + 8.0) * $dbu)}]]
+  $mouth setMaxDensity 50
+}
+
 # THERMAL SENSOR KEEP-OUT
 # 15 x 15 um with no cells and no wiring on M1 to M4.
 set sensor_x [expr {$margin + $core_width / 4}]

@@ -12,6 +12,13 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The floorplan's channel-mouth blockages end with global placement.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The floorplan's regions have placed the lanes, the accumulator file and the
 # drain. They are removed before legalization, because the detailed placer
 # keeps every cell outside a group out of its region, which leaves no room
