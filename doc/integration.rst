@@ -3,7 +3,7 @@ ec_engine integration notes
 
 ``ec_engine`` is a flat hard macro on ASAP7 that checks host writes carrying T10 protection information and computes their Reed-Solomon parity. The controller holds four copies, one for each host port group. Each copy has its own ports, including its clock and reset pins, and each holds one node of the register ring. A ring master reaches a copy by the hop count of its requests, so the order of the copies on the ring sets their addresses. The ports and registers are given in the interface specification, and the structure behind them in the plan.
 
-Figures come from run route-16, the layout and sign-off run of release 1.4, unless another run is named. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
+Figures come from run route-17, the layout and sign-off run of release 1.5, unless another run is named. Figures that rest on the typical-only ``fakeram_256x128`` model or its abstract are marked as estimates.
 
 Outline
 -------
@@ -122,21 +122,21 @@ The chip tree must treat each clock pin as a sink with the macro's insertion del
      - ``clk``, earliest to latest register
      - ``ring_clk``, mean at the registers
    * - SS
-     - 266.4 ps
-     - 266.2 to 320.9 ps
-     - 109.8 ps
+     - 260.8 ps
+     - 259.2 to 314.9 ps
+     - 113.5 ps
    * - TT
-     - 211.4 ps
-     - 207.5 to 263.9 ps
-     - 85.7 ps
+     - 206.7 ps
+     - 201.1 to 257.5 ps
+     - 88.1 ps
    * - FF
-     - 183.9 ps
-     - 176.1 to 237.1 ps
-     - 73.3 ps
+     - 179.6 ps
+     - 171.2 to 229.2 ps
+     - 75.1 ps
 
 The mean is the sign-off figure, taken midway between the early and late arrival at each register. The range is the late arrival at the registers. Both are read with the constraints' 5% derates, one corner in a session (``make clock-arrivals``).
 
-The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (236.6 to 260.5 ps at SS), so that the model's flat 50 ps hold time can be met without a hold buffer on any SRAM input. The plan's own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew. Route-16 meets both (320.9 ps and 54.7 ps).
+The SRAM clock pins are sinks of the same ``clk`` tree and arrive before the registers that drive their inputs (235.0 to 261.8 ps at SS), so that the model's flat 50 ps hold time can be met without a hold buffer on any SRAM input. The plan's own budgets for the tree at SS are 350 ps of insertion delay to the latest register and 60 ps of skew. Route-17 meets both (314.9 ps and 55.7 ps).
 
 Port budgets
 ------------
@@ -229,12 +229,12 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of
      - 23 ``VSS``, 22 ``VDD``
      - y = 2.15 to 164.17
 
-The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-16's sign-off measured 1.68 mV (0.24%) on ``VDD`` and 1.80 mV (0.26%) on ``VSS`` at 79.8 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
+The grid sets these straps at an offset of 4.0 um from the core edge, which is 6.16 um from the die edge. The last ``VSS`` strap on M9 has no ``VDD`` strap beside it, since that one would fall outside the core. The macro's own static drop must stay within 2.5% per rail, with each SRAM taken as 3 mW and the standard cells at the workload's activity. The chip's grid drop comes on top of it. Route-17's sign-off measured 1.75 mV (0.25%) on ``VDD`` and 1.78 mV (0.25%) on ``VSS`` at 79.6 mW, fed over the M9 straps. Both are estimates, because the 3 mW for each SRAM rests on the ``fakeram_256x128`` model.
 
 Power
 -----
 
-Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k = 8 and m = 4, by the sign-off run of route-16. The split by part is the sign-off run's own.
+Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k = 8 and m = 4, by the sign-off run of route-17. The split by part is the sign-off run's own.
 
 .. list-table::
    :header-rows: 1
@@ -242,22 +242,22 @@ Power is taken at TT over the bench's ``workload`` run, 27 encode stripes at k =
    * - part
      - power (mW)
    * - clock buffers and clock gates
-     - 6.9
+     - 6.7
    * - registers
      - 10.6
    * - combinational cells
-     - 14.3
+     - 14.2
    * - SRAMs, with 3 mW each added to the model's figure
      - 48.0 (estimate)
    * - total
-     - 79.8 (estimate)
+     - 79.6 (estimate)
    * - of which leakage
      - 1.1
 
 Thermal sensor keep-out
 -----------------------
 
-The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the layout check of route-16 confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
+The chip's thermal sensor goes into a keep-out of 15 um by 15 um over the datapath. It is centred at (62.91, 110.16) um from the macro's south-west corner and spans 55.41 um to 70.41 um east and 102.66 um to 117.66 um north. The macro places no cells there and has no wiring on M1 to M4, which the layout check of route-17 confirmed. Its signal wires on M5 to M7 and its power straps on M5 to M9 may cross the keep-out.
 
 The LEF abstract leaves M1 to M4 open over the keep-out, and the DEF holds it as a placement blockage and as routing blockages on M1 to M4. The sensor must be placed as a fixed instance in the opening (see Hand-off views).
 
@@ -357,27 +357,26 @@ The check holds the views to the final DEF in pins with their layers and shapes,
      - ``par_tvalid``, derated model and sign-off (ps)
      - ``ring_out_valid``, derated model and sign-off (ps)
    * - SS
-     - 1.83
-     - 555.1, 555.6
-     - 356.4, 356.6
+     - 1.82
+     - 490.0, 490.7
+     - 318.2, 318.3
    * - TT
      - 1.13
-     - 408.8, 409.1
-     - 253.2, 253.3
+     - 366.8, 367.5
+     - 229.1, 229.3
    * - FF
      - 1.09
-     - 329.4, 329.7
-     - 195.8, 196.0
+     - 299.6, 300.4
+     - 179.7, 179.9
 
-All figures in the table are route-16's, from the views check of ``make signoff``.
+All figures in the table are route-17's, from the views check of ``make signoff``.
 
 The ``fakeram_256x128`` Liberty has a single typical view, which serves every corner with a 10% derate. The SRAM timing inside the macro (the read of about 240 ps at SS, the slack of paths into and out of the banks and the hold at the SRAM inputs) is therefore an estimate, and so is every model figure that depends on it.
 
 Known weaknesses
 ----------------
 
-Release 1.4 meets every limit of its sign-off. These items leave little margin or miss one of the project's own checks, and a chip flow should allow for them.
+Release 1.5 meets every limit of its sign-off and passes every one of the project's own checks. These items leave little margin, and a chip flow should allow for them.
 
-- Hold is met by 5.5 ps at FF, on a scan hop in accumulator entry 1 (``u_acc_file.g_entry[1].crc[9]`` to ``crc[8]``), and setup by 6.3 ps at SS, on a path from ``par_tready`` into the drain. Clock-pin slew at TT is 7.7 ps under 60 ps.
-- Sign-off's port skew on ``clk`` is 29.8 to 34.2 ps against 47.05 ps (release 1.3: 21.7 to 24.8 ps).
-- The hottest standard-cell tile, in ingest logic, is 22.8 um from the keep-out, against the project's 20 um. The tile beside the keep-out carries 97% of its power density, so the sensor sits at the edge of the hot region rather than on its peak.
+- Hold is met by 4.1 ps at FF, on a scan hop in accumulator entry 3 (``u_acc_file.g_entry[3].rows[113]`` to ``rows[120]``), and setup by 7.6 ps at SS, on the path from ``host_tvalid`` into ``u_host_rx``. Clock-pin slew at TT is 7.1 ps under 60 ps.
+- Sign-off's port skew on ``clk`` is 27.3 to 28.9 ps against 47.05 ps.

@@ -214,7 +214,7 @@ The count is over the estimate for these reasons:
 - The two multiply lanes with their input stage and the accumulator file hold 48,535 cells, 57% of the netlist, which on their own come close to the whole estimate. At ``ACC_SLOTS`` = 5 the accumulator file holds 2,560 row flops (five slots of four 128-bit rows) and their merge logic.
 - Buffers and inverters make up 14,526 cells (17.2%), and 4,672 of them drive nets that reach more than one unit.
 - Scan adds no cells to this count, because the placement stage swaps each flop for its scan twin one for one. The swap adds 0.073 um2 on each of the 9,895 flops, 722 um2 in all.
-- The routed netlist of run route-16 has 90,129 standard cells. The clock tree, 2,999 hold buffers and the repair buffers come on top of the synthesized count.
+- The routed netlist of run route-17 has 89,632 standard cells. The clock tree, 2,788 hold buffers and the repair buffers come on top of the synthesized count.
 
 .. list-table:: Synthesized netlist by unit (run route-14)
    :header-rows: 1
@@ -486,7 +486,7 @@ The synthesis report counts each SRAM at its Liberty area of 1,375.9 um2 rather 
 - The SRAM row lies along the south edge, flush with the core boundary, from bank 0 in the west to bank 7 in the east. It takes the south 84 um of the core's 162.0 um.
 - The banks form four mirrored pairs. The west bank of each pair is mirrored (``MY``), so the pin edges of both banks face a channel of 12.0 um between them. The pairs are 20.4 um apart at the frozen outline. The macros obstruct M1 to M4 only, so the bank read and write buses cross the row on M5 to M7 and drop to the M4 pins in the channels.
 - The three gaps between pairs hold no pins. Each carries a hard placement blockage over its full height, with the rows cut there, so cells settle in the pin channels or north of the row (``PAIR_GAPS`` = 1, the default). Without them the placer filled the gaps below the keep-out with ingest logic and bank-read buffers, which spread the clock arrivals (run trial-2) and put a hot spot there (run trial-3).
-- During global placement each pair's channel mouth carries a placement blockage at 50% density, 20 um wide (the channel and 4 um on either side) and 16 um tall, centred on the top edge of the SRAM row. Without it the placer packed ingest write-data flops and their clock buffers into the mouths, and the hottest tile sat at the mouth between banks 2 and 3, 22.8 um from the keep-out (run route-16). The placement script removes these blockages before legalization, because the detailed placer reports the tap and end cells under a partial blockage as outside rows (DPL-0004).
+- During global placement each pair's channel mouth carries a placement blockage at 50% density, 20 um wide (the channel and 4 um on either side) and 16 um tall, centred on the top edge of the SRAM row. Without it the placer packed ingest write-data flops and their clock buffers into the mouths, and the hottest tile sat at the mouth between banks 2 and 3, 22.8 um from the keep-out (run route-16). With it the hottest tile lies beside the keep-out, 8.7 um from it (run route-17). The placement script removes these blockages before legalization, because the detailed placer reports the tap and end cells under a partial blockage as outside rows (DPL-0004).
 - The thermal sensor keep-out is 15 um by 15 um, centred W/4 from the west edge and H/3 from the north edge of the core, at (62.9, 110.2) um from the die's south-west corner. It carries a hard placement blockage and a routing obstruction on M1 to M4. The rows are cut around it, so it gets no tap cells and no rails. The script stops if the keep-out comes within 2 um of the SRAM row.
 - The multiply lanes and the accumulator file form one cluster around the keep-out, north of the west half of the SRAM row. The drain lies east of the cluster, with the ``par_`` output registers against the east edge.
 - ``host_rx`` and ``ingest`` hold the west strip beside the host pins. The ingest write bus runs east along the top of the SRAM row, and the forward pipeline to ``src_`` runs along the north band.

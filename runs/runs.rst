@@ -238,3 +238,12 @@ Runs
      - 0
      - 0 router violations, DRC pass on 85 of 425 windows
      - 90,129 cells, 59.1%
+   * - route-17
+     - 62dc363 (clean checkout, empty build folder), one ``make signoff`` from synthesis to the own checks and views (record in ``route-17.rst``)
+     - SIGNOFF PASS, 28 checks, and the release bars (29); every own check passes (hot spot 8.7 um); release 1.5
+     - +7.6
+     - 0
+     - +4.1 ps at FF, +30.1 ps at SS
+     - 0
+     - 0 router violations, DRC pass on 85 of 425 windows
+     - 89,632 cells, 59.0%
